@@ -77,3 +77,5 @@ top-drop-4,tca_top,sign-off,,,,,,74988.9,,,top-route.rst
 top-route-12,tca_top,routing,35.0,0.0,9.6,0,0,74988.9,73.0,23934,top-route.rst
 top-drop-5,tca_top,sign-off,,,,,,74988.9,,,top-route.rst
 top-signoff-4,tca_top,sign-off,47.9,,9.9,,0,74988.9,73.0,23934,top-signoff.rst
+head-route-4,tca_head,routing,54.8,0.0,12.5,0,0,12734.9,52.2,12867,head-outline.rst
+head-signoff-5,tca_head,sign-off,60.0,,12.4,,0,12734.9,52.2,12867,head-outline.rst

@@ -1,18 +1,18 @@
 name,figure,value
 tca_head,bench_lanes,16
 tca_head,bench_tile_cycles,8863
-tca_head,cell_area_um2,2090.89
-tca_head,core_area_um2,12471.7
-tca_head,die_area_um2,12471.7
+tca_head,cell_area_um2,2069.56
+tca_head,core_area_um2,12734.9
+tca_head,die_area_um2,12734.9
 tca_head,excepted_endpoints,0
 tca_head,exceptions,2
-tca_head,hold_slack_ns,0.013143
+tca_head,hold_slack_ns,0.012439
 tca_head,period_ns,0.8888
-tca_head,power_mw,51.7112
-tca_head,setup_slack_ns,0.098922
+tca_head,power_mw,51.5954
+tca_head,setup_slack_ns,0.060008
 tca_head,synth_cells,10298
 tca_head,timed_endpoints,13012
-tca_head,wire_length_um,124860
+tca_head,wire_length_um,127072
 tca_top,bench_lanes,16
 tca_top,bench_tile_cycles,8863
 tca_top,cell_area_um2,3041.2

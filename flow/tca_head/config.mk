@@ -24,8 +24,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 # Core and die coincide, so the banks lie on the south edge and the pins on
 # the die edge. The height is 376 rows, which puts the attention stores' top
 # edge on an M4 track.
-export DIE_AREA = 0 0 122.85 101.52
-export CORE_AREA = 0 0 122.85 101.52
+export DIE_AREA = 0 0 125.442 101.52
+export CORE_AREA = 0 0 125.442 101.52
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export POST_FLOORPLAN_TCL = $(HEAD_FLOW)/scan_swap.tcl

@@ -23,10 +23,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
   DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
 
 # FLOORPLAN
-# Four heads of 122.85 x 101.52 um stand in a column with channels of 8.64 um,
+# Four heads of 125.442 x 101.52 um stand in a column with channels of 8.64 um,
 # between west and east strips of 16.416 um, under a north strip of 49.68 um.
-export DIE_AREA = 0 0 155.682 481.68
-export CORE_AREA = 0 0 155.682 481.68
+export DIE_AREA = 0 0 158.274 481.68
+export CORE_AREA = 0 0 158.274 481.68
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
