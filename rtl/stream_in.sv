@@ -39,22 +39,30 @@ module stream_in (
   // EDGE REGISTER
   // A start mark that arrives while dropping and cannot be taken yet is held
   // here with the clock stopped. It can only be the one beat that was already
-  // admitted when the error was found, and tready is low behind it.
+  // admitted when the error was found, and tready is low behind it. Each
+  // head's slice has a gate of its own, so that each gated branch of the
+  // clock tree stays beside its head in the west strip.
   logic         hold;
-  logic         edge_clk;
+  logic [3:0]   edge_clk;
   logic         beat_valid;
   logic [511:0] beat_data;
   logic [1:0]   beat_user;
   logic         beat_last;
 
-  clock_gate u_edge_gate (
-    .clk     (clk),
-    .en      (!hold || !rst_n),
-    .test_en (scan_en),
-    .gclk    (edge_clk)
-  );
+  for (genvar head = 0; head < 4; head++) begin : g_edge
+    clock_gate u_edge_gate (
+      .clk     (clk),
+      .en      (!hold || !rst_n),
+      .test_en (scan_en),
+      .gclk    (edge_clk[head])
+    );
 
-  always_ff @(posedge edge_clk) begin
+    always_ff @(posedge edge_clk[head]) begin
+      beat_data[128*head +: 128] <= s_axis_tdata[128*head +: 128];
+    end
+  end
+
+  always_ff @(posedge edge_clk[0]) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
     end else begin
@@ -62,8 +70,7 @@ module stream_in (
     end
   end
 
-  always_ff @(posedge edge_clk) begin
-    beat_data <= s_axis_tdata;
+  always_ff @(posedge edge_clk[0]) begin
     beat_user <= s_axis_tuser;
     beat_last <= s_axis_tlast;
   end
