@@ -24,6 +24,111 @@ proc is_tree_buffer {inst} {
     expr {$inputs == 1 && $outputs == 1}
 }
 
+proc is_sequential {inst} {
+    [$inst getMaster] isSequential
+}
+
+# Registers of one clock on paths from the input ports or to the outputs
+proc port_registers {clock} {
+    set block [ord::get_db_block]
+    set found {}
+    set visited {}
+    set pending {}
+    foreach term [$block getBTerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        if {[$term getIoType] eq "INPUT" && [$term getName] ni {core_clk hclk scan_en}} {
+            lappend pending [list forward $net]
+        } elseif {[$term getIoType] eq "OUTPUT"} {
+            lappend pending [list backward $net]
+        }
+    }
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending entry]
+        lassign $entry direction net
+        if {[dict exists $visited $direction,[$net getName]]} {
+            continue
+        }
+        dict set visited $direction,[$net getName] 1
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [string match {ICG*} [$master getName]]} {
+                continue
+            }
+            if {$direction eq "forward" && [$term isInputSignal]} {
+                if {[is_sequential $inst]} {
+                    if {[[$term getMTerm] getName] eq "D"} {
+                        dict set found [$inst getName] 1
+                    }
+                    continue
+                }
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend pending [list forward [$out getNet]]
+                    }
+                }
+            } elseif {$direction eq "backward" && [$term isOutputSignal]} {
+                if {[is_sequential $inst]} {
+                    dict set found [$inst getName] 1
+                    continue
+                }
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend pending [list backward [$input getNet]]
+                    }
+                }
+            }
+        }
+    }
+    set registers {}
+    foreach name [dict keys $found] {
+        set clock_pin [get_pins -quiet [escape_name $name]/CLK]
+        if {$clock_pin eq ""} {
+            continue
+        }
+        foreach found_clock [get_property $clock_pin clocks] {
+            if {[get_full_name $found_clock] eq $clock} {
+                lappend registers $name
+            }
+        }
+    }
+    return $registers
+}
+
+# Mean arrival, at one corner, of the port registers on each leaf net, and
+# the registers on each
+proc leaf_arrivals {registers corner} {
+    set block [ord::get_db_block]
+    set times {}
+    set members {}
+    foreach name $registers {
+        set net [[[$block findInst $name] findITerm CLK] getNet]
+        set time [clock_arrival [get_pins [escape_name $name]/CLK] $corner]
+        if {$time eq ""} {
+            error "port registers: no clock arrival at $name"
+        }
+        dict lappend times [$net getName] $time
+        dict lappend members [$net getName] $name
+    }
+    set leaves {}
+    dict for {net list} $times {
+        dict set leaves $net [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
+    }
+    list $leaves $members
+}
+
+proc leaf_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return $term
+        }
+    }
+    return ""
+}
+
 # UPPER TREE NETS
 # Walk the core_clk tree down from the net that the SRAMs were on. A net
 # that drives only buffers and clock gates is an upper level, where an SRAM
@@ -64,6 +169,131 @@ if {[llength $tree_nets] == 0} {
     error "SRAM clock: the tree has no upper level to hang the SRAMs on"
 }
 
+# NETS IN REACH
+# An SRAM may only hang on a net driven within SRAM_CLOCK_REACH um of its
+# pin. A far net gives the right arrival on the estimate, but its long wire
+# moves with routing and slows the other branches of that net.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$::env(SRAM_CLOCK_REACH) * $dbu}]
+proc driver_location {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            lassign [$term getAvgXY] found x y
+            return [list $x $y]
+        }
+    }
+    foreach pin [[lindex [$net getBTerms] 0] getBPins] {
+        set box [$pin getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+
+# CLOCK GATES OF PORT REGISTERS
+# Sign-off holds every register on a port path to within 5% of the period of
+# the mean clock arrival of those registers. The tree builder puts each clock
+# gate at a depth of its own, and the registers behind the stream input gates
+# came 23 ps before to 55 ps after the free port registers. Each gate that clocks port registers is moved to the
+# free tree net, driven within SRAM_CLOCK_REACH um, that brings the mean of
+# its port registers nearest to that of the free ones at PORT_BALANCE_CORNER.
+# Registers behind one clock gate
+proc gated_registers {gate} {
+    set found {}
+    set pending {}
+    foreach term [$gate getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+            lappend pending [$term getNet]
+        }
+    }
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set inst [$term getInst]
+            if {[is_tree_buffer $inst]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend pending [$out getNet]
+                    }
+                }
+            } elseif {[is_sequential $inst]} {
+                lappend found [$inst getName]
+            }
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {registers corner} {
+    set times {}
+    foreach name $registers {
+        set time [clock_arrival [get_pins [escape_name $name]/CLK] $corner]
+        if {$time eq ""} {
+            error "port registers: no clock arrival at $name"
+        }
+        lappend times $time
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+set balance_corner $::env(PORT_BALANCE_CORNER)
+set port_registers [port_registers core_clk]
+set gates {}
+set behind_gates {}
+foreach inst [$block getInsts] {
+    if {![string match {ICG*} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set members {}
+    foreach name [gated_registers $inst] {
+        dict set behind_gates $name 1
+        if {$name in $port_registers} {
+            lappend members $name
+        }
+    }
+    if {[llength $members] > 0} {
+        dict set gates [$inst getName] $members
+    }
+}
+set free_registers [lmap name $port_registers {
+    if {[dict exists $behind_gates $name]} { continue }
+    set name
+}]
+if {[llength $free_registers] == 0} {
+    error "port registers: none on the free tree of core_clk"
+}
+set gate_reach [expr {$::env(SRAM_CLOCK_REACH) * $dbu}]
+dict for {gate_name members} $gates {
+    set target [mean_arrival $free_registers $balance_corner]
+    set gate [$block findInst $gate_name]
+    set clock_term [$gate findITerm CLK]
+    set original [$clock_term getNet]
+    lassign [$clock_term getAvgXY] found gate_x gate_y
+    set samples [lrange $members 0 15]
+    set before [mean_arrival $samples $balance_corner]
+    set best [list [expr {abs($before - $target)}] $original $before]
+    foreach net $tree_nets {
+        lassign [driver_location $net] x y
+        if {abs($x - $gate_x) + abs($y - $gate_y) > $gate_reach || $net eq $original} {
+            continue
+        }
+        $clock_term disconnect
+        $clock_term connect $net
+        estimate_parasitics -placement
+        set time [mean_arrival $samples $balance_corner]
+        if {abs($time - $target) < [lindex $best 0]} {
+            set best [list [expr {abs($time - $target)}] $net $time]
+        }
+    }
+    lassign $best miss net time
+    $clock_term disconnect
+    $clock_term connect $net
+    estimate_parasitics -placement
+    puts [format "Clock gate %s: %d port registers from %s, mean %.1f ps (was %.1f), free ones %.1f ps" \
+        $gate_name [llength $members] [$net getName] $time $before $target]
+}
+
 # BUFFERS AT THE SRAMS
 # Each SRAM gets a buffer of its own at its clock pin, so that the wire from
 # the tree carries one buffer input and the tree is not loaded.
@@ -83,25 +313,6 @@ foreach entry $::sram_clock_pins {
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
     dict set buffers $inst_name [list $buffer $pin_name $pin_x $pin_y]
-}
-
-# NETS IN REACH
-# An SRAM may only hang on a net driven within SRAM_CLOCK_REACH um of its
-# pin. A far net gives the right arrival on the estimate, but its long wire
-# moves with routing and slows the other branches of that net.
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {$::env(SRAM_CLOCK_REACH) * $dbu}]
-proc driver_location {net} {
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-            lassign [$term getAvgXY] found x y
-            return [list $x $y]
-        }
-    }
-    foreach pin [[lindex [$net getBTerms] 0] getBPins] {
-        set box [$pin getBBox]
-        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
 }
 
 # CHOICE OF NET
@@ -153,6 +364,81 @@ foreach round {1 2} {
 estimate_parasitics -placement
 set corners $::env(CORNERS)
 report_clock_top $::env(REPORTS_DIR)/4_clock_tree.txt $corners
+
+# PORT REGISTER LEAVES
+# A leaf that still drives port registers more than PORT_BALANCE_BAND ps
+# before the latest leaf at PORT_BALANCE_CORNER is delayed by buffers in
+# front of its driver, up to PORT_BALANCE_TOLERANCE ps into the band. The
+# band is kept wide, since every ps that an output register is delayed must
+# be paid back in hold buffers on the paths from the heads.
+set balance_cells $::env(PORT_BALANCE_CELLS)
+set balance_band $::env(PORT_BALANCE_BAND)
+set balance_tolerance $::env(PORT_BALANCE_TOLERANCE)
+lassign [leaf_arrivals $port_registers $balance_corner] leaves members
+set latest [tcl::mathfunc::max {*}[dict values $leaves]]
+set floor [expr {$latest - $balance_band}]
+set aim [expr {$floor + $balance_tolerance}]
+puts [format "Port registers: %d of core_clk on %d leaves, %.1f to %.1f ps at %s" \
+    [llength $port_registers] [dict size $leaves] [tcl::mathfunc::min {*}[dict values $leaves]] \
+    $latest $balance_corner]
+set delayed 0
+set added 0
+dict for {net_name time} $leaves {
+    set net [$block findNet $net_name]
+    set sample [lindex [dict get $members $net_name] 0]
+    set sample_pin [get_pins [escape_name $sample]/CLK]
+    set stages 0
+    while {$time < $floor && $stages < 3} {
+        set driver [leaf_driver $net]
+        set driver_inst [$driver getInst]
+        if {![is_tree_buffer $driver_inst]} {
+            puts "Port registers: $net_name is driven by [$driver_inst getName], not a tree buffer"
+            break
+        }
+        set driver_input ""
+        foreach term [$driver_inst getITerms] {
+            if {[$term isInputSignal]} {
+                set driver_input $term
+            }
+        }
+        set parent [$driver_input getNet]
+        lassign [$driver_input getAvgXY] found x y
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $balance_cells 0]] \
+            port_clkbuf_$added]
+        set between [odb::dbNet_create $block port_clknet_$added]
+        incr added
+        $between setSigType CLOCK
+        $driver_input disconnect
+        $driver_input connect $between
+        [$buffer findITerm Y] connect $between
+        [$buffer findITerm A] connect $parent
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set best ""
+        foreach cell $balance_cells {
+            $buffer swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -placement
+            set trial [clock_arrival $sample_pin $balance_corner]
+            set miss [expr {abs($aim - $trial)}]
+            if {$best eq "" || $miss < [lindex $best 0]} {
+                set best [list $miss $cell $trial]
+            }
+        }
+        lassign $best miss cell time
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        set_dont_touch [get_cells [$buffer getName]]
+        incr stages
+    }
+    if {$stages > 0} {
+        incr delayed
+    }
+}
+global_connect
+estimate_parasitics -placement
+set leaves [lindex [leaf_arrivals $port_registers $balance_corner] 0]
+puts [format "Port registers: %d leaves delayed by %d buffers, now %.1f to %.1f ps at %s" \
+    $delayed $added [tcl::mathfunc::min {*}[dict values $leaves]] \
+    [tcl::mathfunc::max {*}[dict values $leaves]] $balance_corner]
 
 # TIMING REPAIR
 # The port delays follow the mean clock arrival once the tree is built, so
