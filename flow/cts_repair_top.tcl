@@ -192,9 +192,13 @@ proc driver_location {net} {
 # Sign-off holds every register on a port path to within 5% of the period of
 # the mean clock arrival of those registers. The tree builder puts each clock
 # gate at a depth of its own, and the registers behind the stream input gates
-# came 23 ps before to 55 ps after the free port registers. Each gate that clocks port registers is moved to the
-# free tree net, driven within SRAM_CLOCK_REACH um, that brings the mean of
-# its port registers nearest to that of the free ones at PORT_BALANCE_CORNER.
+# came 23 ps before to 55 ps after the free port registers. Each gate that
+# clocks port registers is placed beside the first buffers of its branch,
+# and then takes the size of PORT_GATE_CELLS and the free tree net, its own
+# or one driven within PORT_GATE_REACH um, that bring the mean of its port registers
+# within PORT_BALANCE_TOLERANCE ps of that of the free ones at
+# PORT_BALANCE_CORNER, or else nearest it. A single ICGx1 drove the whole
+# branch 50 to 70 ps late.
 # Registers behind one clock gate
 proc gated_registers {gate} {
     set found {}
@@ -238,6 +242,7 @@ proc mean_arrival {registers corner} {
 }
 
 set balance_corner $::env(PORT_BALANCE_CORNER)
+set balance_tolerance $::env(PORT_BALANCE_TOLERANCE)
 set port_registers [port_registers core_clk]
 set gates {}
 set behind_gates {}
@@ -263,35 +268,70 @@ set free_registers [lmap name $port_registers {
 if {[llength $free_registers] == 0} {
     error "port registers: none on the free tree of core_clk"
 }
-set gate_reach [expr {$::env(SRAM_CLOCK_REACH) * $dbu}]
+set gate_reach [expr {$::env(PORT_GATE_REACH) * $dbu}]
 dict for {gate_name members} $gates {
     set target [mean_arrival $free_registers $balance_corner]
     set gate [$block findInst $gate_name]
-    set clock_term [$gate findITerm CLK]
-    set original [$clock_term getNet]
-    lassign [$clock_term getAvgXY] found gate_x gate_y
-    set samples [lrange $members 0 15]
-    set before [mean_arrival $samples $balance_corner]
-    set best [list [expr {abs($before - $target)}] $original $before]
-    foreach net $tree_nets {
-        lassign [driver_location $net] x y
-        if {abs($x - $gate_x) + abs($y - $gate_y) > $gate_reach || $net eq $original} {
-            continue
-        }
-        $clock_term disconnect
-        $clock_term connect $net
-        estimate_parasitics -placement
-        set time [mean_arrival $samples $balance_corner]
-        if {abs($time - $target) < [lindex $best 0]} {
-            set best [list [expr {abs($time - $target)}] $net $time]
+
+    # The gate's single drive then only reaches the first buffers of its
+    # branch, and the longer wire to it is driven by a tree buffer.
+    set branch_x 0
+    set branch_y 0
+    set branch_loads 0
+    foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$term isInputSignal]} {
+            lassign [$term getAvgXY] found x y
+            set branch_x [expr {$branch_x + $x}]
+            set branch_y [expr {$branch_y + $y}]
+            incr branch_loads
         }
     }
-    lassign $best miss net time
+    $gate setLocation [expr {$branch_x / $branch_loads}] [expr {$branch_y / $branch_loads}]
+    $gate setPlacementStatus PLACED
+
+    set clock_term [$gate findITerm CLK]
+    set original [$clock_term getNet]
+    set original_master [$gate getMaster]
+    lassign [$clock_term getAvgXY] found gate_x gate_y
+    set samples [lrange $members 0 15]
+    estimate_parasitics -placement
+    set before [mean_arrival $samples $balance_corner]
+    set best [list [expr {abs($before - $target)}] $original $original_master $before]
+    set near ""
+    foreach cell $::env(PORT_GATE_CELLS) {
+        $gate swapMaster [[ord::get_db] findMaster $cell]
+        foreach net [concat [list $original] $tree_nets] {
+            lassign [driver_location $net] x y
+            set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+            if {$distance > $gate_reach && $net ne $original} {
+                continue
+            }
+            $clock_term disconnect
+            $clock_term connect $net
+            estimate_parasitics -placement
+            set time [mean_arrival $samples $balance_corner]
+            set miss [expr {abs($time - $target)}]
+            if {$miss < [lindex $best 0]} {
+                set best [list $miss $net [$gate getMaster] $time]
+            }
+            if {$miss <= $balance_tolerance && ($near eq "" || $distance < [lindex $near 0])} {
+                set near [list $distance $net [$gate getMaster] $time]
+            }
+        }
+    }
+
+    # The estimate misses most on a long wire to the gate, so the nearest net
+    # that comes within the tolerance wins.
+    if {$near ne ""} {
+        set best [concat [list 0.0] [lrange $near 1 end]]
+    }
+    lassign $best miss net master time
+    $gate swapMaster $master
     $clock_term disconnect
     $clock_term connect $net
     estimate_parasitics -placement
-    puts [format "Clock gate %s: %d port registers from %s, mean %.1f ps (was %.1f), free ones %.1f ps" \
-        $gate_name [llength $members] [$net getName] $time $before $target]
+    puts [format "Clock gate %s: %s, %d port registers from %s, mean %.1f ps (was %.1f), free ones %.1f ps" \
+        $gate_name [$master getName] [llength $members] [$net getName] $time $before $target]
 }
 
 # BUFFERS AT THE SRAMS
@@ -373,7 +413,6 @@ report_clock_top $::env(REPORTS_DIR)/4_clock_tree.txt $corners
 # be paid back in hold buffers on the paths from the heads.
 set balance_cells $::env(PORT_BALANCE_CELLS)
 set balance_band $::env(PORT_BALANCE_BAND)
-set balance_tolerance $::env(PORT_BALANCE_TOLERANCE)
 lassign [leaf_arrivals $port_registers $balance_corner] leaves members
 set latest [tcl::mathfunc::max {*}[dict values $leaves]]
 set floor [expr {$latest - $balance_band}]

@@ -87,10 +87,14 @@ export PRE_CTS_TCL = $(TOP_FLOW)/cts_top.tcl
 export SRAM_CLOCK_LEAD = 50
 export SRAM_CLOCK_CORNER = fast
 export SRAM_CLOCK_REACH = 80
-# Leaves of port registers that come more than PORT_BALANCE_BAND ps before
-# the latest at PORT_BALANCE_CORNER are delayed by up to three of
-# PORT_BALANCE_CELLS, aiming PORT_BALANCE_TOLERANCE ps into the band.
+# The clock gates of port registers take a size of PORT_GATE_CELLS and a
+# tree net within PORT_GATE_REACH um. Leaves of port registers that then come
+# more than PORT_BALANCE_BAND ps before the latest at PORT_BALANCE_CORNER are
+# delayed by up to three of PORT_BALANCE_CELLS, aiming PORT_BALANCE_TOLERANCE
+# ps into the band.
 export PORT_BALANCE_CORNER = slow
+export PORT_GATE_CELLS = ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
+export PORT_GATE_REACH = 100
 export PORT_BALANCE_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export PORT_BALANCE_BAND = 40
 export PORT_BALANCE_TOLERANCE = 8
