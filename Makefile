@@ -126,6 +126,16 @@ route-top: build/tca_top/stamps/final.done doc/images/tca_top_route.png
 
 gds-top: build/tca_top/stamps/gds.done
 
+# TOP VIEWS
+# The hand-off abstract of the top, joined on its M9 bump pads.
+tca_top_VIEW_STAGE := 6_final
+tca_top_VIEW_STAMP := final
+tca_top_SUPPLY_LAYER := M9
+
+.PHONY: views-top
+
+views-top: build/tca_top/stamps/views.done
+
 include tools/flow.mk
 
 # CHECKS
@@ -390,11 +400,13 @@ check-floorplan-final-top:
 
 # SIGNOFF
 # Every level is rebuilt from the sources to GDS, signed off level by level,
-# and then held to the project's own checks. Each step keeps its whole output
-# in build/signoff/logs and shows one line.
-SIGNOFF_BUILD := gds-head views-head gds-top
+# and then held to the project's own checks, and the hand-off views are
+# gathered. Each step keeps its whole output in build/signoff/logs and shows
+# one line.
+SIGNOFF_BUILD := gds-head views-head gds-top views-top
 SIGNOFF_RUNS := signoff-head signoff-top
 SIGNOFF_CHECKS := check-scan check-x check-vt check-latency check-floorplan-final check-flat check-power
+SIGNOFF_HANDOFF := handoff
 
 .PHONY: signoff signoff-head signoff-top
 
@@ -407,7 +419,7 @@ signoff-top:
 signoff:
 	@mkdir -p build/signoff/logs
 	@passed=0; failed=0; \
-	for name in $(SIGNOFF_BUILD) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS); do \
+	for name in $(SIGNOFF_BUILD) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_HANDOFF); do \
 	  start=$$SECONDS; \
 	  if $(MAKE) --no-print-directory $$name > build/signoff/logs/$$name.log 2>&1; then \
 	    passed=$$((passed + 1)); printf 'PASS %-24s %5d s\n' $$name $$((SECONDS - start)); \
@@ -417,3 +429,40 @@ signoff:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# HAND-OFF
+# GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of each mode
+# of every level, and the IR maps at virus power from the last whole
+# sign-off of each level.
+HANDOFF := build/handoff
+
+.PHONY: handoff ir-maps
+
+ir-maps: doc/images/tca_head_ir.png doc/images/tca_top_ir.png
+
+build/signoff/tca_head_outlines.csv: build/tca_head/stamps/final.done
+	python3 flow/macro_outlines.py --def build/tca_head/results/6_final.def \
+	  $(foreach m,$(tca_head_MACROS),--lef $(KIT)/lef/$(m).lef) --output $@
+
+build/signoff/tca_top_outlines.csv: build/tca_top/stamps/final.done build/tca_head/stamps/views.done
+	python3 flow/macro_outlines.py --def build/tca_top/results/6_final.def \
+	  $(foreach m,$(tca_top_MACROS),--lef $(KIT)/lef/$(m).lef) --lef build/tca_head/views/tca_head.lef --output $@
+
+doc/images/tca_head_ir.png: build/signoff/tca_head/ir/VDD.voltage.csv build/signoff/tca_head/ir/VSS.voltage.csv build/signoff/tca_head_outlines.csv
+	python3 flow/ir_map.py --vdd build/signoff/tca_head/ir/VDD.voltage.csv --vss build/signoff/tca_head/ir/VSS.voltage.csv \
+	  --macros build/signoff/tca_head_outlines.csv --supply 0.7 --limit-pct 0.36 --scale 5 --output $@
+
+doc/images/tca_top_ir.png: build/signoff/tca_top/ir/VDD.voltage.csv build/signoff/tca_top/ir/VSS.voltage.csv build/signoff/tca_top_outlines.csv
+	python3 flow/ir_map.py --vdd build/signoff/tca_top/ir/VDD.voltage.csv --vss build/signoff/tca_top/ir/VSS.voltage.csv \
+	  --macros build/signoff/tca_top_outlines.csv --supply 0.7 --limit-pct 2.04 --output $@
+
+handoff: gds-head views-head gds-top views-top ir-maps
+	@$(foreach level,$(LEVELS),\
+	  mkdir -p $(HANDOFF)/$(level) && \
+	  cp build/$(level)/results/6_final.gds $(HANDOFF)/$(level)/$(level).gds && \
+	  cp build/$(level)/results/6_final.v $(HANDOFF)/$(level)/$(level).v && \
+	  cp build/$(level)/results/6_final.spef $(HANDOFF)/$(level)/$(level).spef && \
+	  cp build/$(level)/views/$(level).lef $(foreach c,$(VIEW_CORNERS),build/$(level)/views/$(level)_$(c).lib) $(HANDOFF)/$(level)/ && \
+	  cp constraints/$(level)_func.sdc constraints/$(level)_shift.sdc $(HANDOFF)/$(level)/ && \
+	  cp doc/images/$(level)_ir.png $(HANDOFF)/$(level)/$(level)_ir_virus.png &&) true
+	@ls -l $(HANDOFF)/*

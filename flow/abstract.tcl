@@ -12,9 +12,10 @@ if {![file exists $spef]} {
 read_spef $spef
 
 # TIMING VIEW
-# The view carries the head's own tree, so that the top's tree builder
-# balances each head's clock pin by that latency and the head's flops are
-# clocked with the top's. The port delays follow the routed tree as well.
+# The view carries the block's own tree, so that the tree builder of the
+# level above balances the block's clock pin by that latency and the block's
+# flops are clocked with its own. The port delays follow the routed tree as
+# well.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
@@ -24,9 +25,10 @@ write_timing_model -library_name [file rootname [file tail $::env(VIEW_LIB)]] \
     -cell_name $::env(VIEW_CELL) $::env(VIEW_LIB)
 
 # ABSTRACT
-# The grid also leaves supply pins where the M1 and M2 rails end on the east
+# The grid also leaves supply pins where the M1 and M2 rails end at the die
 # edge. They go from this session's copy, so that the block is joined on its
-# M5 straps alone, and the outline covers M1 to M5 as one obstruction.
+# supply layer alone (the head's M5 straps, the top's M9 bump pads), and the
+# outline covers the layers below as one obstruction.
 if {[info exists ::env(VIEW_LEF)]} {
     set block [ord::get_db_block]
     set supply_layer [[[ord::get_db] getTech] findLayer $::env(VIEW_SUPPLY_LAYER)]
@@ -49,7 +51,7 @@ if {[info exists ::env(VIEW_LEF)]} {
 
     # OBSTRUCTION AT THE OUTLINE
     # The writer bloats the obstruction 23 nm past the outline, over the ends
-    # of the M5 pins on the north edge, so the top finds no access point on
+    # of the pins on the edges, so the level above finds no access point on
     # them. Every obstruction is clipped to the outline.
     set dbu [expr {double([$block getDbUnitsPerMicron])}]
     set die [$block getDieArea]
