@@ -189,19 +189,19 @@ VIEW_CORNERS := slow typical fast
 define view_rules
 
 build/$(1)/stamps/views.hash: FORCE build/$(1)/stamps/$$($(1)_VIEW_STAMP).done
-	$$(call write_hash,build/$(1)/stamps/$$($(1)_VIEW_STAMP).hash build/$(1)/results/$$($(1)_VIEW_STAGE).odb flow/abstract_head.tcl $$($(1)_SDC) tools/flow.mk $$(foreach c,$$(VIEW_CORNERS),$$($$(c)_CELL_LIBS)) $$(call macro_libs,$(1)),$$(PNR_EXE) -version)
+	$$(call write_hash,build/$(1)/stamps/$$($(1)_VIEW_STAMP).hash build/$(1)/results/$$($(1)_VIEW_STAGE).odb flow/abstract.tcl $$($(1)_SDC) tools/flow.mk $$(foreach c,$$(VIEW_CORNERS),$$($$(c)_CELL_LIBS) $$(call block_views,$(1),$$(c))) $$(call macro_libs,$(1)),$$(PNR_EXE) -version)
 
 build/$(1)/stamps/views.done: build/$(1)/stamps/views.hash
 	@mkdir -p build/$(1)/views
 	grep -v '^set_driving_cell' $$($(1)_SDC) > build/$(1)/views/$(1)_views.sdc
 	$$(foreach c,$$(VIEW_CORNERS),\
-	  VIEW_LIBS="$$($$(c)_CELL_LIBS) $$(call macro_libs,$(1))" \
+	  VIEW_LIBS="$$($$(c)_CELL_LIBS) $$(call macro_libs,$(1)) $$(call abs,$$(call block_views,$(1),$$(c)))" \
 	  VIEW_DB=$$(call abs,build/$(1)/results/$$($(1)_VIEW_STAGE).odb) \
 	  VIEW_SDC=$$(call abs,build/$(1)/views/$(1)_views.sdc) \
 	  VIEW_CELL=$(1) VIEW_LIB=$$(call abs,build/$(1)/views/$(1)_$$(c).lib) \
 	  $$(if $$(filter slow,$$(c)),VIEW_LEF=$$(call abs,build/$(1)/views/$(1).lef) VIEW_SUPPLY_LAYER=$$($(1)_SUPPLY_LAYER)) \
 	  PLATFORM_DIR=$$(KIT) \
-	  $$(PNR_EXE) -exit -threads $$(FLOW_THREADS) $$(call abs,flow/abstract_head.tcl) \
+	  $$(PNR_EXE) -exit -threads $$(FLOW_THREADS) $$(call abs,flow/abstract.tcl) \
 	  > build/$(1)/logs/views_$$(c).log 2>&1 &&) true
 	touch $$@
 
