@@ -329,6 +329,24 @@ on the routed partition; the core is sized from the expected routed cell
 area, since scan, the clock tree, repair and hold buffers add 15 to 25%
 to the synthesized area.
 
+The outlines, frozen with the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die and core (um)
+     - Area (um2)
+     - Layout
+   * - tca_head
+     - 125.442 x 101.52
+     - 12,734.9
+     - 376 rows; banks on the south edge, stores flush with the north edge
+   * - tca_top
+     - 158.274 x 481.68
+     - 76,238.4
+     - heads at x = 16.416 um, channels of 8.64 um, north strip of 49.68 um
+
 Clocks and modes
 ----------------
 
