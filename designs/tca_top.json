@@ -76,6 +76,7 @@
       "+test=extremes",
       "+test=rounding",
       "+test=order",
+      "+test=held_mark",
       "+test=stall",
       "+test=regs"
     ]

@@ -28,7 +28,11 @@ Testbench
 document, not from the RTL. It reads the model's cases, programs the
 registers over AHB, streams tiles and checks every output beat and tlast.
 ``tests/run_bench.sh`` builds it with Verilator and runs each run with
-``+period_ns=0.8888``. The four-state runs are in ``tools/``.
+``+period_ns=0.8888``. The four-state runs are in ``tools/``. Whenever
+``s_axis_tvalid`` is low the driver puts random values on
+``s_axis_tdata``, ``s_axis_tuser`` and ``s_axis_tlast``, as AXI4-Stream
+allows, from a sequence of its own so that the other random draws of a run
+are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +74,13 @@ registers over AHB, streams tiles and checks every output beat and tlast.
      - wrong kind, wrong and missing tlast, a stray start mark, a core
        reset after Q pixels 0 to 99, exact ORDER_ERRORS and DROPPED counts
        (S1)
+   * - ``test=held_mark``
+     - two tiles broken in V during their own pass 1, each with the next
+       start mark right behind the broken beat, so that the mark is taken
+       in the cycle in which the error is found and waits inside the
+       receiver, then that tile's outputs and the counts. Q pixel 1 is
+       presented behind the first mark at once, and behind the second after
+       1,000 idle cycles of random data
    * - ``test=stall``
      - random tvalid gaps and long stalls, fixed output spacing
    * - ``test=regs``
@@ -77,10 +88,16 @@ registers over AHB, streams tiles and checks every output beat and tlast.
        reads, write-to-clear, and a configuration change that takes effect
        only from the next tile
 
-All twelve runs pass on the RTL in Verilator in 17.5 s (``tests/run_bench.sh``).
+All thirteen runs pass on the RTL in Verilator in 9.4 s (``tests/run_bench.sh``).
 The eleven runs also passed in the four-state simulator before
-``test=rounding`` and the two new reset checks were added. The twelve-run
-bench has not been run there.
+``test=rounding``, the two new reset checks, ``test=held_mark`` and the
+random idle data were added. The thirteen-run bench has not been run there.
+
+``test=held_mark`` checks its own set-up. It fails if the start mark was
+not taken in the cycle after the broken beat, or if Q pixel 1 is taken
+within 16 cycles of the mark. In a modified copy of the bench both checks
+were seen to fail, the first with 5 idle cycles before the mark and the
+second with the mark behind a beat broken in Q while no tile was running.
 
 Coverage and mutants
 --------------------
@@ -123,8 +140,8 @@ same mutant was drawn. Runs head-mutants and top-mutants used the eleven-run
 bench, and head-mutants2 and top-mutants2 the twelve-run bench with the same
 seed, so they drew the same mutants.
 
-Two survivors of top-mutants were open weaknesses of the bench and got new
-tests:
+Two survivors of top-mutants and one of top-signoff-5 were open weaknesses
+of the bench and got new tests:
 
 - A bit of the reciprocal divider's trial difference inverted (top 29). It
   moves the quotient by one unit for about 1% of row sums, and a weight changes
@@ -144,6 +161,20 @@ tests:
   Run top-mutants2 catches it in ``test=core_reset``, and with this mutant
   built into a copy of the RTL ``test=resets_both`` also fails (295 beats
   taken).
+- The reset term of the third edge gate's enable inverted (top 8). The input
+  register of head 2's slice (``s_axis_tdata[383:256]``) then loads from the
+  port in every cycle, also while the receiver holds a start mark inside.
+  The receiver holds a mark inside only when it was taken in the cycle in
+  which the order error of the beat before it was found, and only while the
+  Q and K banks are still in use. In every earlier run a start mark after an
+  order error came behind dropped beats and was held at the port, where
+  reloading it changes nothing. ``test=held_mark`` sets up that case. With
+  the mutant built into a copy of the RTL it fails at the first output beat
+  of the new tile (``typical tile 1 pixel 0: 1 of 64 channels differ,
+  channel 34 is 02, expected 01``), and every other run passes. With the
+  first tile of that run left out, the second, with idle random data before
+  Q pixel 1, also fails (tile 3 pixel 0, 4 channels of head 2). No sign-off
+  mutation run has been made with this bench yet.
 
 We read the other survivors and found each equivalent at the ports for
 every input that the specification allows. None of these has a formal
