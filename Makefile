@@ -313,10 +313,10 @@ ci-model:
 	python3 -m pytest -q tests/
 
 ci-bench-head:
-	signoff run signoff/tca_head.toml -j $(CI_THREADS) --only lock,design,bench,mutants --out build/ci/tca_head-bench
+	signoff run signoff/tca_head.toml -j $(CI_THREADS) --only lock,design,bench,mutants,coverage --out build/ci/tca_head-bench
 
 ci-bench-top:
-	signoff run signoff/tca_top.toml -j $(CI_THREADS) --only lock,design,bench,mutants --out build/ci/tca_top-bench
+	signoff run signoff/tca_top.toml -j $(CI_THREADS) --only lock,design,bench,mutants,coverage --out build/ci/tca_top-bench
 
 ci-early-head: build/tca_head/stamps/place.done
 	signoff run signoff/tca_head.toml -j $(CI_THREADS) --early build/tca_head/results/3_place.def --out build/ci/tca_head-early
