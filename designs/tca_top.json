@@ -76,7 +76,6 @@
       "+test=extremes",
       "+test=rounding",
       "+test=order",
-      "+test=held_mark",
       "+test=stall",
       "+test=regs"
     ]

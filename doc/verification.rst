@@ -73,14 +73,13 @@ are unchanged.
    * - ``test=order``
      - wrong kind, wrong and missing tlast, a stray start mark, a core
        reset after Q pixels 0 to 99, exact ORDER_ERRORS and DROPPED counts
-       (S1)
-   * - ``test=held_mark``
-     - two tiles broken in V during their own pass 1, each with the next
-       start mark right behind the broken beat, so that the mark is taken
-       in the cycle in which the error is found and waits inside the
-       receiver, then that tile's outputs and the counts. Q pixel 1 is
-       presented behind the first mark at once, and behind the second after
-       1,000 idle cycles of random data
+       (S1). Then, with the counters cleared, two held start marks: two
+       tiles broken in V during their own pass 1, each with the next start
+       mark right behind the broken beat, so that the mark is taken in the
+       cycle in which the error is found and waits inside the receiver, then
+       that tile's outputs and the counts. Q pixel 1 is presented behind the
+       first mark at once, and behind the second after 1,000 idle cycles of
+       random data
    * - ``test=stall``
      - random tvalid gaps and long stalls, fixed output spacing
    * - ``test=regs``
@@ -88,12 +87,12 @@ are unchanged.
        reads, write-to-clear, and a configuration change that takes effect
        only from the next tile
 
-All thirteen runs pass on the RTL in Verilator in 9.4 s (``tests/run_bench.sh``).
-The eleven runs also passed in the four-state simulator before
-``test=rounding``, the two new reset checks, ``test=held_mark`` and the
-random idle data were added. The thirteen-run bench has not been run there.
+All twelve runs pass on the RTL in Verilator in 9.5 s (``tests/run_bench.sh``).
+All twelve runs also pass in the four-state simulator
+(``tools/bench_4state.sh``, seed 1). Sign-off allows twelve runs at most,
+so the held start marks share the order run.
 
-``test=held_mark`` checks its own set-up. It fails if the start mark was
+The held-mark part of ``test=order`` checks its own set-up. It fails if the start mark was
 not taken in the cycle after the broken beat, or if Q pixel 1 is taken
 within 16 cycles of the mark. In a modified copy of the bench both checks
 were seen to fail, the first with 5 idle cycles before the mark and the
@@ -168,13 +167,12 @@ of the bench and got new tests:
   which the order error of the beat before it was found, and only while the
   Q and K banks are still in use. In every earlier run a start mark after an
   order error came behind dropped beats and was held at the port, where
-  reloading it changes nothing. ``test=held_mark`` sets up that case. With
-  the mutant built into a copy of the RTL it fails at the first output beat
-  of the new tile (``typical tile 1 pixel 0: 1 of 64 channels differ,
-  channel 34 is 02, expected 01``), and every other run passes. With the
-  first tile of that run left out, the second, with idle random data before
-  Q pixel 1, also fails (tile 3 pixel 0, 4 channels of head 2). No sign-off
-  mutation run has been made with this bench yet.
+  reloading it changes nothing. The held-mark part of ``test=order`` sets
+  up that case. With the mutant built into a copy of the RTL the run fails
+  at the first output beat of the new tile (``typical tile 1 pixel 0: 1 of
+  64 channels differ, channel 34 is 02, expected 01``), and every other run
+  passes. With the first held tile left out, the second, with idle random
+  data before Q pixel 1, also fails (tile 3 pixel 0, 4 channels of head 2).
 
 We read the other survivors and found each equivalent at the ports for
 every input that the specification allows. None of these has a formal

@@ -38,7 +38,7 @@ printf '%s\n' "${sources[@]}" > "$out/files.f"
 # RUNS
 default_runs=(
   "+test=workload" "+test=virus" "+test=core_reset" "+test=hreset" "+test=resets_both"
-  "+test=zero" "+test=norms" "+test=extremes" "+test=order" "+test=held_mark" "+test=stall" "+test=regs"
+  "+test=zero" "+test=norms" "+test=extremes" "+test=order" "+test=stall" "+test=regs"
 )
 runs=()
 if [ -f "$design" ]; then
