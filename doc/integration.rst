@@ -58,11 +58,13 @@ Software
 Views
 -----
 
-``make signoff`` builds each level from the committed sources to GDS. The
-head's LEF abstract and its Liberty views for the slow, typical and fast
-corners (written from the routed head with its extraction and propagated
-clocks) are in ``build/tca_head/views``. Each level's GDS, netlist and SPEF
-are in ``build/LEVEL/results``, and the SDC of each mode is in
-``constraints/``. The top's own LEF and Liberty abstracts are not written
-yet. Timing figures that rest on the SRAM models are estimates, because the
-kit's SRAM views are typical only, and sign-off derates them by 10%.
+``make signoff`` builds each level from the committed sources to GDS, and
+``make handoff`` then gathers the views of both levels in
+``build/handoff/LEVEL``: GDS, LEF abstract, Liberty for the slow, typical
+and fast corners, netlist, SPEF, the SDC of each mode and the IR map at
+virus power. Each Liberty view is written from the routed level with its
+extraction and propagated clocks, one corner a session, from the functional
+SDC without its driving cells. The top's LEF offers its M9 bump pads as
+supply pins and covers M1 to M9 as obstruction. Timing figures that rest on
+the SRAM models are estimates, because the kit's SRAM views are typical
+only, and sign-off derates them by 10%.
