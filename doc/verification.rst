@@ -172,7 +172,8 @@ of the bench and got new tests:
   at the first output beat of the new tile (``typical tile 1 pixel 0: 1 of
   64 channels differ, channel 34 is 02, expected 01``), and every other run
   passes. With the first held tile left out, the second, with idle random
-  data before Q pixel 1, also fails (tile 3 pixel 0, 4 channels of head 2).
+  data before Q pixel 1, also fails (tile 3 pixel 0, 4 channels of head 2). The
+  mutation run of make-signoff-3 catches it.
 
 We read the other survivors and found each equivalent at the ports for
 every input that the specification allows. None of these has a formal

@@ -45,7 +45,7 @@ Coverage and mutants at freeze
      - 90%
    * - Mutants caught, all
      - 96.7% (29 of 30)
-     - 93.3% (28 of 30)
+     - 93.3% (28 of 30); 96.7% in make-signoff-3
      - 85%
    * - Mutants caught, control
      - 95% (19 of 20)

@@ -84,3 +84,6 @@ top-route-14,tca_top,routing,10.2,0.0,11.3,0,0,76238.4,,,top-clock.rst
 top-route-15,tca_top,routing,49.6,0.0,0.9,0,0,76238.4,,,top-clock.rst
 top-route-16,tca_top,routing,41.5,0.0,10.0,0,0,76238.4,,24114,top-clock.rst
 top-signoff-5,tca_top,sign-off,44.9,,9.5,,0,76238.4,,24114,top-clock.rst
+make-signoff-1,both,sign-off,44.9,,9.5,,0,76238.4,52.2,24114,make-signoff.rst
+make-signoff-2,both,sign-off,44.9,,9.5,,0,76238.4,52.2,24114,make-signoff.rst
+make-signoff-3,both,sign-off,44.9,,9.5,,0,76238.4,52.2,24114,make-signoff.rst
