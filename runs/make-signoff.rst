@@ -87,3 +87,11 @@ record. ``lock`` reads N/A in a clone outside the project's work folder,
 where the locked limits are not beside it; the runs in the work folder
 passed it. Sign-off's DRC read 157 of the top's 784 windows, as it does by
 default.
+
+A second draw of the top's DRC windows, ``signoff run signoff/tca_top.toml
+--only drc --seed 2`` on the layout of make-signoff-3, also passed
+(157 windows, 1,174 s). Which windows the two draws share is not reported,
+so together they cover at most 314 of the 784.
+
+CI (``.ci/run`` from a fresh clone with an empty HOME, at ``fd5d58f``) gave
+12 passed, 0 failed in 7 min 55 s, with coverage now in its bench steps.
