@@ -86,8 +86,8 @@ by BUFx2_ASAP7_75t_L and loaded with 4 fF. Minimum delays are 0.
      - 600 ps
      - 600 ps
 
-The specification's limits do not name hresetn. It is released synchronously
-to hclk and resets the AHB slave directly, so we give it the AHB input budget.
+hresetn is released synchronously to hclk and resets the AHB slave directly,
+so the specification's limits give it the AHB input budget.
 The scan ports carry functional paths only through the scan inputs of the
 flip-flops, and we give them 30% of their clock's period, the same share as
 in shift. In shift every port has 3.0 ns in and out (30% of 10 ns) against

@@ -138,7 +138,7 @@ Second review
        timed with no input delay and may reach some flip-flops a cycle
        late in the system.
      - serious
-     - The func constraints give hresetn the AHB input budget of 1.0 ns and
-       time its release to every hclk flip-flop, with no false path. The
-       missing limit is listed for the locked limits.
+     - The specification's limits now give hresetn a func input budget of
+       0 to 1.0 ns, and the func constraints time its release to every hclk
+       flip-flop against it, with no false path.
      - sign-off timing at the top, mode func

@@ -344,8 +344,57 @@ The outlines, frozen with the RTL:
      - 376 rows; banks on the south edge, stores flush with the north edge
    * - tca_top
      - 158.274 x 481.68
-     - 76,238.4
+     - 76,237.4
      - heads at x = 16.416 um, channels of 8.64 um, north strip of 49.68 um
+
+Size
+----
+
+The plan started from estimates of about 22,000 placed cells for a head,
+16,000 for the top's own logic and 104,000 for the block. The design as
+built is smaller, with LANES = 16, the largest value that the schedule
+allows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate (cells)
+     - Synthesized
+     - Placed and routed
+     - Run
+   * - tca_head
+     - about 22,000
+     - 10,460
+     - 12,867
+     - head-route-4
+   * - tca_top, own cells
+     - about 16,000
+     - 9,799
+     - 24,114
+     - top-route-16
+   * - Block (four heads and the top)
+     - about 104,000
+     -
+     - 75,582
+     -
+
+The head's outline is set by its six SRAMs, not by its logic. The three
+banks and three attention stores take 4,519.9 um2, 68% of the routed
+head's 6,647.3 um2, and their height (84.0 um for a bank, with the stores
+above) fixes the core's height. No unit was cut or padded to approach the
+estimate, and every lane and store is the one that the function needs.
+
+The top grows from 9,799 synthesized cells to 24,114 after routing. Of
+these, 8,626 are hold buffers, 3,753 slew and wire-length buffers from
+repair, 732 setup buffers, 637 port buffers and 400 clock buffers, against
+9,966 cells of logic, ties and clock gates (counted by instance name on
+the routed top of make-signoff-3). Of the hold buffers, 4,112 stand
+between the input stream's pins and the west-edge registers, which the
+minimum input delay of 0 against the mean clock arrival leaves with no
+hold margin, and 1,913 between the heads' result pins and the east-edge
+registers. This growth is a known weakness: it costs area and leakage in
+the strips, and it was not worked down.
 
 Clocks and modes
 ----------------

@@ -23,7 +23,10 @@ of sign-off's goals it reads:
    figure = "die_area_um2"
    max = 12734.9
 
-The top's die follows from it: 158.274 x 481.68 um (76,238.4 um2).
+The top's die follows from it: 158.274 x 481.68 um (76,237.4 um2). The
+specification's limits now carry both outlines as goals, rounded up to the
+square micron: die_area_um2 at most 12,735 for tca_head and 76,238 for
+tca_top.
 
 Coverage and mutants at freeze
 ------------------------------

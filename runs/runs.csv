@@ -79,11 +79,11 @@ top-drop-5,tca_top,sign-off,,,,,,74988.9,,,top-route.rst
 top-signoff-4,tca_top,sign-off,47.9,,9.9,,0,74988.9,73.0,23934,top-signoff.rst
 head-route-4,tca_head,routing,54.8,0.0,12.5,0,0,12734.9,52.2,12867,head-outline.rst
 head-signoff-5,tca_head,sign-off,60.0,,12.4,,0,12734.9,52.2,12867,head-outline.rst
-top-route-13,tca_top,routing,66.8,0.0,-0.4,0,0,76238.4,,,top-clock.rst
-top-route-14,tca_top,routing,10.2,0.0,11.3,0,0,76238.4,,,top-clock.rst
-top-route-15,tca_top,routing,49.6,0.0,0.9,0,0,76238.4,,,top-clock.rst
-top-route-16,tca_top,routing,41.5,0.0,10.0,0,0,76238.4,,24114,top-clock.rst
-top-signoff-5,tca_top,sign-off,44.9,,9.5,,0,76238.4,,24114,top-clock.rst
-make-signoff-1,both,sign-off,44.9,,9.5,,0,76238.4,52.2,24114,make-signoff.rst
-make-signoff-2,both,sign-off,44.9,,9.5,,0,76238.4,52.2,24114,make-signoff.rst
-make-signoff-3,both,sign-off,44.9,,9.5,,0,76238.4,52.2,24114,make-signoff.rst
+top-route-13,tca_top,routing,66.8,0.0,-0.4,0,0,76237.4,,,top-clock.rst
+top-route-14,tca_top,routing,10.2,0.0,11.3,0,0,76237.4,,,top-clock.rst
+top-route-15,tca_top,routing,49.6,0.0,0.9,0,0,76237.4,,,top-clock.rst
+top-route-16,tca_top,routing,41.5,0.0,10.0,0,0,76237.4,,24114,top-clock.rst
+top-signoff-5,tca_top,sign-off,44.9,,9.5,,0,76237.4,,24114,top-clock.rst
+make-signoff-1,both,sign-off,44.9,,9.5,,0,76237.4,52.2,24114,make-signoff.rst
+make-signoff-2,both,sign-off,44.9,,9.5,,0,76237.4,52.2,24114,make-signoff.rst
+make-signoff-3,both,sign-off,44.9,,9.5,,0,76237.4,52.2,24114,make-signoff.rst
