@@ -90,12 +90,12 @@ place-top: build/tca_top/stamps/place.done doc/images/tca_top_place.png
 
 # TOP GRID ANALYSIS
 # Static IR of the top's grid at virus power, fed at the bumps, against the
-# top's share of the drop. A head is one sink of 32 mW: its six SRAMs at the
-# stated 15 mW and 17 mW of cells. The top's six SRAMs draw the stated
-# 1.5 mW each, and its cells 15 mW in all.
+# top's share of the drop. The loads are those that sign-off charged in
+# make-signoff-3 under the virus: 52.04 mW for each head from its own run,
+# 4.66 mW for each of the top's SRAMs, and 9.5 mW for the top's cells.
 tca_top_IR_STAGES := floorplan place
-tca_top_IR_POWER := tca_head 0.032 fakeram7_256x32 0.0015 fakeram7_64x28 0.0015
-tca_top_IR_CELL_POWER := 0.015
+tca_top_IR_POWER := tca_head 0.05204 fakeram7_256x32 0.00466 fakeram7_64x28 0.00466
+tca_top_IR_CELL_POWER := 0.0095
 tca_top_IR_ACTIVITY := 0.5
 tca_top_IR_QUIET_INPUTS := scan_en core_rst_n hresetn
 tca_top_IR_VOLTAGE := 0.7
@@ -408,13 +408,17 @@ SIGNOFF_RUNS := signoff-head signoff-top
 SIGNOFF_CHECKS := check-scan check-x check-vt check-latency check-floorplan-final check-flat check-power
 SIGNOFF_HANDOFF := handoff
 
+# The release bars: nothing may stand open. A run that moves the main figures
+# adds --record, and runs/signoff.csv is then committed from it.
+SIGNOFF_FLAGS ?= --release
+
 .PHONY: signoff signoff-head signoff-top
 
 signoff-head:
-	signoff run signoff/tca_head.toml -j 8 --out build/signoff/tca_head
+	signoff run signoff/tca_head.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/tca_head
 
 signoff-top:
-	signoff run signoff/tca_top.toml -j 8 --out build/signoff/tca_top
+	signoff run signoff/tca_top.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/tca_top
 
 signoff:
 	@mkdir -p build/signoff/logs
@@ -433,7 +437,8 @@ signoff:
 # HAND-OFF
 # GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of each mode
 # of every level, and the IR maps at virus power from the last whole
-# sign-off of each level.
+# sign-off of each level. The kit's extraction rules hold one process
+# corner, so the SPEF of every corner is the same extraction.
 HANDOFF := build/handoff
 
 .PHONY: handoff ir-maps
@@ -461,7 +466,7 @@ handoff: gds-head views-head gds-top views-top ir-maps
 	  mkdir -p $(HANDOFF)/$(level) && \
 	  cp build/$(level)/results/6_final.gds $(HANDOFF)/$(level)/$(level).gds && \
 	  cp build/$(level)/results/6_final.v $(HANDOFF)/$(level)/$(level).v && \
-	  cp build/$(level)/results/6_final.spef $(HANDOFF)/$(level)/$(level).spef && \
+	  $(foreach c,$(VIEW_CORNERS),cp build/$(level)/results/6_final.spef $(HANDOFF)/$(level)/$(level)_$(c).spef &&) \
 	  cp build/$(level)/views/$(level).lef $(foreach c,$(VIEW_CORNERS),build/$(level)/views/$(level)_$(c).lib) $(HANDOFF)/$(level)/ && \
 	  cp constraints/$(level)_func.sdc constraints/$(level)_shift.sdc $(HANDOFF)/$(level)/ && \
 	  cp doc/images/$(level)_ir.png $(HANDOFF)/$(level)/$(level)_ir_virus.png &&) true

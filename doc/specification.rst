@@ -317,6 +317,12 @@ These three ports have the same pipeline depth for every head: one
 register in the partition and two in the top (the north strip and the
 channel beside the head), so the heads stay in lockstep.
 
+The six top SRAMs hang from the north edge. The Gram stores stand in two
+pairs whose pin channels lie over the first two bump columns, and the norm
+stores are stacked east of the second pair, so that every store stands in
+a lane between bump pads, where M9 straps of both nets run (see Power grid
+below).
+
 In a partition the three banks stand upright along the south edge. Q is
 mirrored (MY) at the west with its pins east, K is R0 with its pins west,
 and the lane array and adder tree sit between them. V is R0 east of K.
@@ -346,6 +352,25 @@ The outlines, frozen with the RTL:
      - 158.274 x 481.68
      - 76,237.4
      - heads at x = 16.416 um, channels of 8.64 um, north strip of 49.68 um
+
+Power grid
+----------
+
+Supply enters through bumps on a 48 um checkerboard, VDD where the column
+and row numbers add up to an even number. The top has three columns at
+x = 31.14, 79.14 and 127.14 um and ten rows from y = 40.68 um, pushed north
+so that the last row covers the north strip. Each bump lands on a 16 um pad
+of five 2 um M9 strips of its own net, which run on along the column to
+1 um short of the midpoint to the next pad. The lanes between the columns
+carry 2 um M9 straps, VDD and VSS alternating 1 um apart, over the full
+height of the die. Below M9 the top has M8 straps of 2.0 um at a pair
+pitch of 6.4 um, M7 and M6 over the whole die, and M5, M2 and M1 where it
+has rows. A head's M5 straps are its supply pins and the top's M6 crosses
+them. Each top SRAM has a macro grid of M5 to M7 joined to its M4 rails.
+
+The drop limit of 3% of 0.7 V at 1.25 times virus power is 2.4% at virus
+power, shared as 2.04% for the top (bumps to the heads' M5 straps and the
+top's cells) and 0.36% within a head.
 
 Size
 ----

@@ -286,6 +286,13 @@ dict for {gate_name members} $gates {
             incr branch_loads
         }
     }
+    # A gate that feeds only one strip region joined it for placement. It
+    # leaves the region here, or legalization pulls it back into the strip,
+    # away from its branch, and the estimate below misses by a long wire.
+    set group [$gate getGroup]
+    if {$group ne "NULL"} {
+        $group removeInst $gate
+    }
     $gate setLocation [expr {$branch_x / $branch_loads}] [expr {$branch_y / $branch_loads}]
     $gate setPlacementStatus PLACED
 

@@ -41,20 +41,34 @@ foreach {name head} $heads {
 }
 
 # GRAM STORES
-# The four stores hang from the north edge at the west end of the north strip,
-# in two pairs that face each other across a channel. Their pins are on one
-# side only, and the channel leaves over 14 um of rows between the halos, so
-# that taps reach them and the store's own registers can stand at its pins.
+# The four stores hang from the north edge in two pairs that face each other
+# across a channel, since their pins are on one side only. Each channel lies
+# over a bump column, so that the stores stand in the lanes beside the pad,
+# where M9 straps of both nets run. Under a pad only its own net has M9, and
+# a store there draws its other supply from the next pads of that net, 48 um
+# away. A pair moves off its column only as far as the rows beside it need to
+# be 14 um wide, so that taps reach them.
 set grams [dict values [instances_of fakeram7_256x32]]
 if {[llength $grams] != 4} {
     error "expected 4 instances of fakeram7_256x32, found [llength $grams]"
 }
 lassign [size_of [lindex $grams 0]] gram_width gram_height
 set gram_y [expr {$die_top - $gram_height}]
-set x $die_left
-foreach gram $grams orientation {MY R0 MY R0} gap [list $::env(GRAM_CHANNEL) 0.0 $::env(GRAM_CHANNEL) 0.0] {
-    place $gram $x $gram_y $orientation
-    set x [expr {$x + $gram_width + $gap}]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set bump_pitch $::env(BUMP_PITCH)
+set columns [expr {int(($die_width - $::env(BUMP_PAD)) / $bump_pitch) + 1}]
+set first_column [expr {round(($die_width - ($columns - 1) * $bump_pitch) / 2.0 * 100) / 100.0}]
+set halo [lindex $::env(MACRO_PLACE_HALO) 0]
+set rows_min [expr {14.0 + 2 * $halo}]
+set pair_width [expr {2 * $gram_width + $::env(GRAM_CHANNEL)}]
+set x [expr {max($die_left + $rows_min - $halo, $first_column - $pair_width / 2.0)}]
+set pair 0
+foreach {west east} $grams {
+    place $west $x $gram_y MY
+    place $east [expr {$x + $gram_width + $::env(GRAM_CHANNEL)}] $gram_y R0
+    set pair_right [expr {$x + $pair_width}]
+    incr pair
+    set x [expr {max($pair_right + $rows_min, $first_column + $pair * $bump_pitch - $pair_width / 2.0)}]
 }
 
 # NORM STORES
@@ -70,7 +84,7 @@ lassign [size_of [lindex $norms 0]] norm_width norm_height
 set norm_gap [lindex $::env(MACRO_PLACE_HALO) 1]
 set norm_y [expr {$die_top - $norm_height}]
 foreach norm $norms {
-    place $norm $x $norm_y MY
+    place $norm $pair_right $norm_y MY
     set norm_y [expr {$norm_y - $norm_height - $norm_gap}]
 }
 

@@ -2,14 +2,20 @@ foreach lib $::env(IR_LIBS) {
     read_liberty $lib
 }
 read_db $::env(IR_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-# The platform gives M8 and M9 no resistance. These are the values of the
-# kit's extraction rules, in the same units as the platform's own.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.15
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.15
-
 set block [ord::get_db_block]
+
+# SHEET RESISTANCE
+# The grid analysis reads each layer's resistance per square. The platform
+# gives ohms per micron of a minimum-width wire, so each layer takes that
+# times its minimum width, and each cut the platform's figure. The kit gives
+# M8 and M9 no resistance, and they take the sheet resistance of M7.
+set tech [ord::get_db_tech]
+foreach {layer ohms} {
+    M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 M7 0.401 M8 0.401 M9 0.401
+    V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
+} {
+    [$tech findLayer $layer] setResistance $ohms
+}
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # LOAD

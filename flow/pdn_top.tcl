@@ -37,31 +37,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -off
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $::env(M7_STRAP_PITCH) -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $::env(M8_STRAP_WIDTH) -pitch $::env(M8_STRAP_PITCH) -offset 2.0
 
-# M9 runs only in the lanes between the bump columns, where it cannot touch a
-# pad of the other net. Each lane holds the same set of pairs. A strap and a
-# pad are both wide metal, which the kit spaces 1 um apart, so each lane keeps
-# that clear of the pads on both sides.
-set lane_start [expr {$pad / 2.0 + 1.0}]
-set lane_end [expr {$pitch - $pad / 2.0 - 1.0}]
-set pair_width [expr {2 * $::env(M9_STRAP_WIDTH) + 1.0}]
-set pairs [expr {int(($lane_end - $lane_start) / $::env(M9_PAIR_PITCH))}]
-
-# pdngen puts the centre line of the first strap of a pair at the offset, not
-# its edge.
-for {set pair 0} {$pair < $pairs} {incr pair} {
-    set pair_start [expr {$lane_start + ($pair + 0.5) * ($lane_end - $lane_start) / $pairs - $pair_width / 2.0}]
-    set lane_offset [expr {$pair_start + $::env(M9_STRAP_WIDTH) / 2.0}]
-    set offset [expr {fmod($first_x + $lane_offset, $pitch)}]
-    add_pdn_stripe -grid core -layer M9 -width $::env(M9_STRAP_WIDTH) -spacing 1.0 -pitch $pitch -offset $offset
-}
-
 # The cut pitches above M6 keep the via arrays within the kit's cut spacing.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # HEADS
 # The M5 straps of each head are its supply pins. The top's M6 crosses them.
@@ -153,6 +134,30 @@ for {set column 0} {$column < $columns} {incr column} {
     }
 }
 puts "Bumps: $columns columns and $rows rows from ($first_x, $first_y) at a pitch of $pitch um, $strips strips a pad"
+
+# M9 LANES
+# M9 straps fill the lanes between the bump columns, where they cannot touch
+# a pad of the other net, and run the full height of the die. They alternate
+# VDD and VSS, every one 1 um from the next and from the pads, since the kit
+# spaces wide metal 1 um apart. They are drawn here rather than by pdngen,
+# because pdngen, given several M9 strap pairs in one lane, kept the second
+# net only in the first pair.
+set strap_space 1.0
+set strap_pitch [expr {$strip_width + $strap_space}]
+set lane_straps {VDD 0 VSS 0}
+for {set column 0} {$column <= $columns} {incr column} {
+    set lane_left [expr {max($pad_edge, $first_x + ($column - 1) * $pitch + $pad / 2.0 + $strap_space)}]
+    set lane_right [expr {min($die_width - $pad_edge, $first_x + $column * $pitch - $pad / 2.0 - $strap_space)}]
+    set count [expr {int(($lane_right - $lane_left + $strap_space) / $strap_pitch)}]
+    set left [expr {($lane_left + $lane_right - $count * $strap_pitch + $strap_space) / 2.0}]
+    for {set strap 0} {$strap < $count} {incr strap} {
+        set net_name [expr {$strap % 2 == 0 ? "VDD" : "VSS"}]
+        set x1 [expr {round(($left + $strap * $strap_pitch) * $dbu)}]
+        odb::dbSBox_create $pads($net_name) $m9 $x1 0 [expr {$x1 + round($strip_width * $dbu)}] [$die yMax] STRIPE
+        dict incr lane_straps $net_name
+    }
+}
+puts "M9 lanes: [dict get $lane_straps VDD] VDD and [dict get $lane_straps VSS] VSS straps"
 
 pdngen -reset
 define_pdn_grid -name pads -existing

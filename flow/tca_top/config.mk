@@ -59,7 +59,6 @@ export M7_STRAP_PITCH = 4.32
 export M8_STRAP_WIDTH = 2.0
 export M8_STRAP_PITCH = 6.4
 export M9_STRAP_WIDTH = 2.0
-export M9_PAIR_PITCH = 6.0
 
 # PLACEMENT
 # Chains 0 to 3 run on from the scan outputs of u_head3. Chain 4 is the
