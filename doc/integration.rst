@@ -2,48 +2,210 @@ Integration notes
 =================
 
 Isiolo-TCA is delivered as one hard block, ``tca_top``, with the four head
-partitions already inside it. These notes cover what the chip team needs to
-place it between the Q/K/V projection stage and the residual add.
+partitions already inside it. It sits between the Q/K/V projection stage
+(west) and the residual add (east). These notes give what the chip team
+needs to place and time it. The ports and registers are in the interface
+document, and the derivation of every budget is in Timing budgets.
 
-Placement and supply
---------------------
+Outline and pins
+----------------
 
-- The block is a rectangle with the input stream on the west edge, the
-  output stream on the east edge, and the AHB port, clocks, resets and scan
-  on the north edge. Head h's bits of both streams (tdata[128h+127:128h])
-  are pinned beside head h, u_head0 at the south.
-- Signals use M2 to M7. M8 and M9 carry power only.
-- Supply enters through bumps on a 48 um grid over the whole block, VDD and
-  VSS alternating along every row and column. Each bump lands on a 16 um M9
-  pad of its own net. The package must connect every pad.
-- The static drop limit of 3% of 0.7 V at 1.25 times virus power is shared
-  between the levels: 2.04% for the top (bumps to the partitions' M5 straps
-  and the top's cells) and 0.36% within a partition, both at virus power.
+.. list-table::
+   :header-rows: 1
 
-Clocks and resets
+   * - Level
+     - Outline (um)
+     - West
+     - East
+     - North
+     - Pin layers
+   * - tca_top
+     - 158.274 x 481.68
+     - s_axis_*, head h's tdata bits beside head h
+     - m_axis_*, head h's tdata bits beside head h
+     - ahb_*, core_clk, hclk, core_rst_n, hresetn, scan_*
+     - M4 west and east, M5 north
+   * - tca_head
+     - 125.442 x 101.52
+     - feat_*
+     - res_*
+     - ctl_*, gram_*, attn_*, core_clk, core_rst_n, scan_*, head_id
+     - M4 west and east, M5 north
+
+Head h holds bits [128h+127:128h] of both streams, u_head0 at the south.
+The valid, ready, user and last pins of both streams sit at mid-height. No
+pin is on the south edge. Signals use M2 to M7 at the top and M2 to M5 in a
+head. M8 and M9 carry power only, and the top's LEF covers M1 to M9 as
+obstruction apart from its pins.
+
+Supply
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Supply pins
+     - Drop at virus power, limit
+     - Drop at virus power, release run
+   * - tca_top
+     - 16 um M9 pads on a 48 um checkerboard, 15 VDD and 15 VSS
+     - 2.04% (bumps to the heads' M5 straps and the top's cells)
+     - 1.61% on VDD (11.2 mV), 1.19% on VSS (8.36 mV)
+   * - tca_head
+     - its M5 straps, VDD and VSS alternating
+     - 0.36%
+     - 0.24% on each rail (1.65 mV)
+
+Supply enters only through bumps. The top has three bump columns at
+x = 31.14, 79.14 and 127.14 um and ten rows from y = 40.68 to 472.68 um.
+A bump carries VDD where its column and row numbers add up to an even
+number, so the south-west bump is VDD. The package must connect every pad.
+The limit of 3% of 0.7 V at 1.25 times virus power is 2.4% at virus power,
+shared between the levels as above, since their drops add.
+
+Clocks and timing
 -----------------
 
-- core_clk runs at 1.125 GHz and hclk at 500 MHz, asynchronous to each
-  other. In scan shift both ports are driven at 100 MHz with scan_en high.
-- core_rst_n may be asserted and released at any time. Hold it low for at
-  least 20 ns. hresetn must be released synchronously to hclk and held low
-  for at least four hclk cycles.
-- After a core reset the receiver drops input beats until the next start
-  mark, so the source must restart at a tile boundary with tuser = 3 on the
-  Q beat of pixel 0.
+core_clk runs at 1.125 GHz (888.8 ps) and hclk at 500 MHz, asynchronous to
+each other. Every port budget counts from the mean clock arrival at the
+port registers of the level, with the tree propagated, and minimum delays
+are 0 against that arrival. Each port is assumed to be driven by
+BUFx2_ASAP7_75t_L and loaded with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (func)
+     - Output (func)
+   * - s_axis_tvalid, s_axis_tdata, s_axis_tuser, s_axis_tlast
+     - core_clk
+     - 355 ps
+     -
+   * - s_axis_tready, m_axis_*
+     - core_clk
+     -
+     - 400 ps
+   * - ahb_*, hresetn
+     - hclk
+     - 1000 ps
+     - 900 ps
+   * - scan_en, scan_in[3:0], scan_out[3:0]
+     - core_clk
+     - 266.6 ps
+     - 266.6 ps
+   * - scan_in[4], scan_out[4]
+     - hclk
+     - 600 ps
+     - 600 ps
+
+In shift every port has 3.0 ns in and out against its own clock.
+
+The Liberty views are timed with the level's own clock tree. The clock
+insertion that they give from the clock pin to the registers is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View, clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - tca_top, core_clk
+     - 393 to 593
+     - 296 to 447
+     - 241 to 366
+   * - tca_top, hclk
+     - 65 to 77
+     - 48 to 57
+     - 38 to 46
+   * - tca_head, core_clk
+     - 136 to 256
+     - 100 to 190
+     - 80 to 153
+
+These are the minimum and maximum clock tree paths at the smallest input
+slew. The chip's tree must bring core_clk and hclk to the block's pins with
+the latency that its own port registers expect from these figures. Inside
+the top, the clock pins of the six SRAMs are hung 50 ps ahead of the mean
+of the flip-flops at the fast corner, to cover the SRAMs' input hold. They
+are no sinks of the port budgets.
 
 Streams
 -------
 
-- The source sends Q, then K, then V of a tile, 768 beats, and may send at
-  full rate. tready falls while the bank for the next beat is busy, so the
-  source must honour it.
-- The output has no backpressure. A pixel's beat leaves the east edge a
-  fixed number of core cycles after its V is read (see the specification,
-  Output stream), one beat every 16 cycles within a tile. The residual add
-  must be timed to that latency and must accept every beat.
-- The steady-state period between tiles is 8,863 core cycles (bench run
-  ``test=workload``), under the 9,000 of the requirement.
+- The source sends a tile as all Q beats (pixels 0 to 255), then K, then
+  V: 768 beats, one pixel a beat. ``s_axis_tuser[1:0]`` is the kind
+  (0 Q, 1 K, 2 V), and tuser = 3 marks the Q beat of pixel 0, which starts
+  a tile. ``s_axis_tlast`` marks pixel 255 of each kind.
+- tready falls while the bank for the next beat is busy, and the source
+  must honour it. It may otherwise send at full rate, and the next tile's
+  Q and K load during pass 2 of the current one.
+- A beat whose kind or tlast breaks the order is consumed, dropped and
+  counted. After a core reset or an order error the receiver drops beats
+  until the next start mark, so the source must restart at a tile
+  boundary.
+- The output has no backpressure. Each pixel's beat leaves the east edge
+  exactly 24 core cycles after its V read is issued, one beat every 16
+  cycles within a tile, with ``m_axis_tlast`` on pixel 255. The residual
+  add must be timed to that latency and must accept every beat.
+- In steady state the first beats of consecutive tiles are 8,863 core
+  cycles apart (bench run ``test=workload``), under the 9,000 of the
+  specification.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - core_rst_n alone (asynchronous, active low)
+     - the datapath and the tile in flight; s_axis_tready and m_axis_tvalid
+       are low from the fourth core_clk edge after assertion until release.
+       The register file keeps its contents
+     - 20 ns
+   * - hresetn alone (released synchronously to hclk)
+     - the register file and the AHB slave; a running core finishes its tile
+       with the configuration it holds, and a transfer in the first hclk
+       cycle after release is accepted
+     - 4 hclk cycles (8 ns)
+   * - both
+     - everything
+     - 20 ns
+
+Either reset alone neither creates nor loses an event between the clock
+domains.
+
+Scan
+----
+
+Shift mode drives both clock ports at 100 MHz with ``scan_en`` high. There
+is no scan clock port and no clock mux, and every clock gate is open while
+scan_en is high. Every chain stays in one clock domain. Each scan flip-flop
+has only an inverted output, so the data inverts at every stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Path
+     - Length
+   * - 0 to 3
+     - core_clk
+     - scan_in[c], chain c of u_head0 to u_head3, then the top's own
+       core_clk registers, to scan_out[c]
+     - 3,611 flops (chains 0 to 2) and 3,615 (chain 3), each with 803 of the
+       top's
+   * - 4
+     - hclk
+     - scan_in[4], the top's hclk registers, scan_out[4]
+     - 272 flops
 
 Software
 --------
@@ -55,16 +217,85 @@ Software
   such as 0x5A, and an input stream whose Q, K and V are complemented from
   pixel to pixel.
 
-Views
+Power
 -----
 
-``make signoff`` builds each level from the committed sources to GDS, and
-``make handoff`` then gathers the views of both levels in
-``build/handoff/LEVEL``: GDS, LEF abstract, Liberty for the slow, typical
-and fast corners, netlist, SPEF, the SDC of each mode and the IR map at
-virus power. Each Liberty view is written from the routed level with its
-extraction and propagated clocks, one corner a session, from the functional
-SDC without its driving cells. The top's LEF offers its M9 bump pads as
-supply pins and covers M1 to M9 as obstruction. Timing figures that rest on
-the SRAM models are estimates, because the kit's SRAM views are typical
-only, and sign-off derates them by 10%.
+Power at the typical corner (TT, 0.7 V, 25 C) on the release layouts, from
+``make check-power`` in run release-1.0 (method and limits in the run
+record Typical power beside the power virus):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Typical workload (mW)
+     - Power virus (mW)
+   * - each head
+     - 35.03 to 35.22
+     - 36.55
+   * - four heads
+     - 140.52
+     - 146.20
+   * - top's own cells and SRAMs
+     - 27.88
+     - 28.51
+   * - whole block
+     - 168.40
+     - 174.71
+
+The SRAMs draw the same in both workloads (28.01 mW a head, 18.93 mW at
+the top), since their views charge a fixed energy on every clock edge. The
+activity comes from zero-delay simulation, so glitches are not counted.
+Sign-off's power check, which charges the SRAMs the specification's IR
+figures on top of their Liberty power, gives 245.9 mW for the block under
+the virus, and the drop figures above rest on that.
+
+Hand-off views
+--------------
+
+``make signoff`` builds both levels from the committed sources and signs
+them off, and its last step, ``make handoff``, gathers the views in
+``build/handoff/tca_head`` and ``build/handoff/tca_top``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Made from
+   * - LEVEL.gds
+     - the routed level streamed with its cells; the top's GDS takes in
+       the head's. The SRAMs are empty cells, since the kit has no layout
+       for them
+   * - LEVEL.lef
+     - the routed database; the head's supply pins are its M5 straps, the
+       top's its M9 pads
+   * - LEVEL_slow.lib, LEVEL_typical.lib, LEVEL_fast.lib
+     - the routed database with its extraction and propagated clocks, each
+       corner written in a session of its own, from the functional SDC
+       without its driving cells; the top's views are written with the
+       head's view of the same corner
+   * - LEVEL.v
+     - the final netlist of the routed level
+   * - LEVEL_slow.spef, LEVEL_typical.spef, LEVEL_fast.spef
+     - the extraction of the routed level; the kit's extraction rules hold
+       one process corner, so the three files are the same extraction
+   * - LEVEL_func.sdc, LEVEL_shift.sdc
+     - the constraints of each mode. They source the sign-off tool's
+       helper that sets the port budgets against the mean clock arrival
+   * - LEVEL_ir_virus.png
+     - sign-off's static drop of the level at virus power, VDD and VSS
+
+Estimates and limits of the checks
+----------------------------------
+
+- The kit's SRAM views are typical only. Every timing figure that rests
+  on them is an estimate, and sign-off derates them by 10%. The SRAMs'
+  power for the drop is the specification's figure or their Liberty's,
+  also an estimate.
+- Sign-off's DRC reads a sample of windows in each run, 157 of the top's
+  784 and 36 of the head's 143. On the release layout the release run and
+  a second draw of the top (seed 2) passed, so at most 314 of the top's
+  windows were checked, and the rest were not.
+- The SRAMs have no layout, so LVS traces the metal to their LEF pins and
+  does not check inside them, and the head is traced to its pins at the
+  top.

@@ -396,12 +396,12 @@ allows:
    * - tca_top, own cells
      - about 16,000
      - 9,799
-     - 24,114
-     - top-route-16
+     - 26,308
+     - top-route-18
    * - Block (four heads and the top)
      - about 104,000
      -
-     - 75,582
+     - 77,776
      -
 
 The head's outline is set by its six SRAMs, not by its logic. The three
@@ -410,14 +410,14 @@ head's 6,647.3 um2, and their height (84.0 um for a bank, with the stores
 above) fixes the core's height. No unit was cut or padded to approach the
 estimate, and every lane and store is the one that the function needs.
 
-The top grows from 9,799 synthesized cells to 24,114 after routing. Of
-these, 8,626 are hold buffers, 3,753 slew and wire-length buffers from
-repair, 732 setup buffers, 637 port buffers and 400 clock buffers, against
-9,966 cells of logic, ties and clock gates (counted by instance name on
-the routed top of make-signoff-3). Of the hold buffers, 4,112 stand
+The top grows from 9,799 synthesized cells to 26,308 after routing. Of
+these, 9,367 are hold buffers, 5,097 slew and wire-length buffers from
+repair, 808 setup buffers, 650 port buffers and 385 clock buffers, against
+10,001 cells of logic, ties and clock gates (counted by instance name on
+the routed top of the release run). Of the hold buffers, 4,015 stand
 between the input stream's pins and the west-edge registers, which the
 minimum input delay of 0 against the mean clock arrival leaves with no
-hold margin, and 1,913 between the heads' result pins and the east-edge
+hold margin, and 2,726 between the heads' result pins and the east-edge
 registers. This growth is a known weakness: it costs area and leakage in
 the strips, and it was not worked down.
 

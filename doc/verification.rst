@@ -132,12 +132,23 @@ Coverage and mutants
      - tca_top
      - not run
      - pass, 29 of 30 and 19 of 20 caught, survivors 24 and 96
+   * - release-1.0, head
+     - tca_head
+     - 100% lines, 100% branches
+     - pass, 29 of 30 and 19 of 20 caught, survivors 12 and 99
+   * - release-1.0, top
+     - tca_top
+     - 99.8% lines, 99.6% branches
+     - pass, 29 of 30 and 18 of 20 caught, survivors 24, 95 and 111
 
 The first two runs were made on the commit that added the bench. Later RTL
 edits moved the draw, so the numbers differ between run pairs even where the
 same mutant was drawn. Runs head-mutants and top-mutants used the eleven-run
 bench, and head-mutants2 and top-mutants2 the twelve-run bench with the same
-seed, so they drew the same mutants.
+seed, so they drew the same mutants. In release-1.0 the top's draw
+changed with the new netlist: its survivor 95 is the ``v_load`` mutant
+described below as top 96, and 111 is the lost reset of the stage-5 valid
+bit of u_head1's sequencer, the mutant described below as head 99.
 
 Two survivors of top-mutants and one of top-signoff-5 were open weaknesses
 of the bench and got new tests:

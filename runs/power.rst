@@ -150,3 +150,24 @@ Not covered
   .. code-block:: text
 
      FAIL tca_top: build/tca_top/results/6_final.v has changed since the simulation
+
+Release 1.0
+-----------
+
+Run release-1.0 repeated the check on the release layouts, with sign-off's
+typical extraction of both levels. Both bench runs ended in ``BENCH PASS``.
+
+.. code-block:: text
+
+   tca_head workload tca_tb.dut.u_head0: 35.03 mW (cells 7.02, SRAMs 28.01) over 32199 ns
+   tca_head virus tca_tb.dut.u_head0: 36.55 mW (cells 8.54, SRAMs 28.01) over 24329 ns
+   PASS tca_head: typical workload 140.52 mW, power virus 146.20 mW, ratio 1.04
+   tca_top workload tca_tb.dut: 27.88 mW (cells 8.95, SRAMs 18.93) over 32199 ns
+   tca_top virus tca_tb.dut: 28.51 mW (cells 9.58, SRAMs 18.93) over 24329 ns
+   PASS tca_top: typical workload 27.88 mW, power virus 28.51 mW, ratio 1.02
+
+The whole block draws 168.40 mW under the typical workload and 174.71 mW
+under the virus. The other heads read 35.16, 35.22 and 35.10 mW under the
+workload and 36.55 mW under the virus. The head is the same as before; the
+top's cells draw about 1.4 mW more than in power-2, with more hold and slew
+buffers in the new layout. The limits listed under Not covered still hold.

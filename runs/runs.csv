@@ -90,3 +90,4 @@ make-signoff-3,both,sign-off,44.9,,9.5,,0,76237.4,52.2,24114,make-signoff.rst
 top-route-17,tca_top,routing,9.5,0.0,12.1,0,0,76237.4,,,top-ir.rst
 top-route-18,tca_top,routing,14.6,0.0,3.4,0,0,76237.4,,26308,top-ir.rst
 top-signoff-6,tca_top,sign-off,22.5,,3.1,,0,76237.4,,26308,top-ir.rst
+release-1.0,both,sign-off,22.5,,3.1,,0,76237.4,52.2,26308,release-1.0.rst

@@ -184,5 +184,5 @@ the locked files.
 What was not run
 ----------------
 
-The head was not changed and was not signed off again in this work. Flat
-timing and the other project checks ran on this top only in the release run.
+The head was not changed. Flat timing and the other project checks ran on
+this top in the release run (see the release record), where they passed.
