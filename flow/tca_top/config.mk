@@ -74,29 +74,32 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_groups_top.tcl
 
 # CLOCK TREE
-# A buffer tree over the flops and heads of each clock, its skew bounded
-# (CTS_MAX_SKEW, ps). The tree builder balances a head by the latency that its
-# view gives (HEAD_CLOCK_VIEWS, read again for the clock report). The SRAM
-# clock pins join the core_clk tree afterwards, SRAM_CLOCK_LEAD ps ahead of
-# the flops' mean at SRAM_CLOCK_CORNER, each from a net driven within
-# SRAM_CLOCK_REACH um of it.
+# A planned trunk (cts_top.tcl) from the clock port down the column of head
+# clock pins, of CLOCK_TRUNK_CELL, with a CLOCK_HEAD_CELL at each head pin
+# and a CLOCK_BAND_CELL at each station for the registers beside that head.
+# Taps of CLOCK_TAP_CELL take the registers of each strip and channel, and
+# the tree builder builds below the taps and the clock gates alone, its skew
+# bounded (CTS_MAX_SKEW, ps). Gates of more than CLOCK_GATE_LARGE registers
+# take CLOCK_GATE_CELL. After the tree, the bands, taps, gates and heads are
+# delayed by CLOCK_PAD_CELLS, at most CLOCK_PAD_LIMIT in a row, to the latest
+# head's registers at CLOCK_BALANCE_CORNER, the head taken by the latency
+# that its view gives (HEAD_CLOCK_VIEWS). The SRAM clock pins hang on a feed
+# of their own, SRAM_CLOCK_LEAD ps ahead of the flops' mean at
+# SRAM_CLOCK_CORNER.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CTS_MAX_SKEW = 30
+export CTS_MAX_SKEW = 10
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_top.tcl
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export CLOCK_HEAD_CELL = BUFx12_ASAP7_75t_L
+export CLOCK_BAND_CELL = BUFx12_ASAP7_75t_L
+export CLOCK_TAP_CELL = BUFx8_ASAP7_75t_L
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+export CLOCK_GATE_LARGE = 32
+export CLOCK_BALANCE_CORNER = slow
+export CLOCK_PAD_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+export CLOCK_PAD_LIMIT = 32
 export SRAM_CLOCK_LEAD = 50
 export SRAM_CLOCK_CORNER = fast
-export SRAM_CLOCK_REACH = 80
-# The clock gates of port registers take a size of PORT_GATE_CELLS and a
-# tree net within PORT_GATE_REACH um. Leaves of port registers that then come
-# more than PORT_BALANCE_BAND ps before the latest at PORT_BALANCE_CORNER are
-# delayed by up to three of PORT_BALANCE_CELLS, aiming PORT_BALANCE_TOLERANCE
-# ps into the band.
-export PORT_BALANCE_CORNER = slow
-export PORT_GATE_CELLS = ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
-export PORT_GATE_REACH = 100
-export PORT_BALANCE_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-export PORT_BALANCE_BAND = 40
-export PORT_BALANCE_TOLERANCE = 8
 export HEAD_CLOCK_VIEWS = slow $(HEAD_VIEWS)/tca_head_slow.lib fast $(HEAD_VIEWS)/tca_head_fast.lib
 
 # TIMING REPAIR AFTER THE TREE
@@ -111,6 +114,10 @@ export HOLD_SLACK_MARGIN = 15
 # ROUTING
 # Signals stay on M2 to M7 (MAX_ROUTING_LAYER above), M8 and M9 carry power alone.
 export MIN_CLK_ROUTING_LAYER = M4
+
+# HOLD AFTER ROUTING
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_hold_top.tcl
+export ROUTED_HOLD_MARGIN = 14
 
 # FINISH
 # The heads' layout comes from the routed head. No SRAM of the top or the
