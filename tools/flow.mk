@@ -137,27 +137,37 @@ cts_args = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -buf_list {$$(CT
 # and the port registers within 5% of the period of the mean.
 tca_top_CTS_OPTIONS := -no_timing -sink_clustering_size 14 -sink_clustering_max_diameter 20
 
+# By default the router's hold repair also pads ends that meet the margin
+# narrowly: at global route 19 ends under the margin took 2,777 buffers.
+# -hold_missed_only pads the ends under the margin alone, at the tree, at
+# global route and on the routed wires. At global route the top also turns
+# off the crosstalk cures (global_route_top.tcl).
+tca_top_CTS_VARS := HOLD_REPAIR_OPTIONS=-hold_missed_only
+tca_top_GRT_VARS := HOLD_REPAIR_OPTIONS=-hold_missed_only PRE_GLOBAL_ROUTE_TCL=$(call abs,tools/global_route_top.tcl)
+tca_top_GRT_HOOKS := tools/global_route_top.tcl
+tca_top_ROUTE_VARS := HOLD_REPAIR_OPTIONS=-hold_missed_only
+
 define route_rules
 
 build/$(1)/stamps/cts.hash: FORCE build/$(1)/stamps/place.hash
 	$$(call write_hash,build/$(1)/stamps/place.hash $$($(1)_CTS_HOOKS) tools/flow.mk,$$(PNR_EXE) -version)
 
 build/$(1)/stamps/cts.done: build/$(1)/stamps/cts.hash build/$(1)/stamps/place.done
-	$$(call orfs,$(1)) $$(call cts_args,$(1)) do-cts
+	$$(call orfs,$(1)) $$(call cts_args,$(1)) $$($(1)_CTS_VARS) do-cts
 	touch $$@
 
 build/$(1)/stamps/grt.hash: FORCE build/$(1)/stamps/cts.hash
-	$$(call write_hash,build/$(1)/stamps/cts.hash,$$(PNR_EXE) -version)
+	$$(call write_hash,build/$(1)/stamps/cts.hash $$($(1)_GRT_HOOKS),$$(PNR_EXE) -version)
 
 build/$(1)/stamps/grt.done: build/$(1)/stamps/grt.hash build/$(1)/stamps/cts.done
-	$$(call orfs,$(1)) do-grt
+	$$(call orfs,$(1)) $$($(1)_GRT_VARS) do-grt
 	touch $$@
 
 build/$(1)/stamps/route.hash: FORCE build/$(1)/stamps/grt.hash
-	$$(call write_hash,build/$(1)/stamps/grt.hash,$$(PNR_EXE) -version)
+	$$(call write_hash,build/$(1)/stamps/grt.hash $$($(1)_ROUTE_HOOKS),$$(PNR_EXE) -version)
 
 build/$(1)/stamps/route.done: build/$(1)/stamps/route.hash build/$(1)/stamps/grt.done
-	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(call orfs,$(1)) $$($(1)_ROUTE_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $$@
 
 build/$(1)/stamps/final.hash: FORCE build/$(1)/stamps/route.hash
