@@ -104,34 +104,55 @@ BUFx2_ASAP7_75t_L and loaded with 4 fF.
 In shift every port has 3.0 ns in and out against its own clock.
 
 The Liberty views are timed with the level's own clock tree. The clock
-insertion that they give from the clock pin to the registers is:
+insertion that they give from the clock pin to the registers, at the
+smallest input slew, is:
 
 .. list-table::
    :header-rows: 1
 
    * - View, clock
+     - Release
      - SS (ps)
      - TT (ps)
      - FF (ps)
    * - tca_top, core_clk
+     - 1.1
+     - 363 to 514
+     - 276 to 389
+     - 220 to 323
+   * - tca_top, core_clk
+     - 1.0
      - 393 to 593
      - 296 to 447
      - 241 to 366
    * - tca_top, hclk
+     - 1.1
+     - 93 to 101
+     - 68 to 75
+     - 54 to 60
+   * - tca_top, hclk
+     - 1.0
      - 65 to 77
      - 48 to 57
      - 38 to 46
    * - tca_head, core_clk
+     - 1.0 and 1.1
      - 136 to 256
      - 100 to 190
      - 80 to 153
 
-These are the minimum and maximum clock tree paths at the smallest input
-slew. The chip's tree must bring core_clk and hclk to the block's pins with
-the latency that its own port registers expect from these figures. Inside
-the top, the clock pins of the six SRAMs are hung 50 ps ahead of the mean
-of the flip-flops at the fast corner, to cover the SRAMs' input hold. They
-are no sinks of the port budgets.
+The chip's tree must bring core_clk and hclk to the block's pins with the
+latency that its own port registers expect from these figures. In release
+1.1 the top's registers of core_clk arrive at 498 ps on average at SS, 369
+at TT and 294 at FF, within 36, 39 and 49 ps of each other; hclk's
+registers arrive within 3 ps.
+
+Inside the top, the clock pins of the six SRAMs hang on a feed of their
+own, aimed 50 ps ahead of the mean of the flip-flops at the fast corner on
+the placement estimate, to cover the SRAMs' input hold. On the routed
+release 1.1 top the lead is 31 to 37 ps at FF and 44 to 55 ps at SS (48.6
+to 54.4 ps and 92 to 95 ps in release 1.0), and 90 hold buffers on SRAM
+inputs make up the rest. The SRAMs are no sinks of the port budgets.
 
 Streams
 -------

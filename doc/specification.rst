@@ -378,7 +378,8 @@ Size
 The plan started from estimates of about 22,000 placed cells for a head,
 16,000 for the top's own logic and 104,000 for the block. The design as
 built is smaller, with LANES = 16, the largest value that the schedule
-allows:
+allows. Release 1.1 changed the top's clock tree and repair settings, not
+its logic or the head:
 
 .. list-table::
    :header-rows: 1
@@ -386,23 +387,23 @@ allows:
    * - Level
      - Estimate (cells)
      - Synthesized
-     - Placed and routed
-     - Run
+     - Placed, release 1.0
+     - Placed, release 1.1
    * - tca_head
      - about 22,000
      - 10,460
      - 12,867
-     - head-route-4
+     - 12,867
    * - tca_top, own cells
      - about 16,000
      - 9,799
      - 26,308
-     - top-route-18
+     - 15,559
    * - Block (four heads and the top)
      - about 104,000
      -
      - 77,776
-     -
+     - 67,027
 
 The head's outline is set by its six SRAMs, not by its logic. The three
 banks and three attention stores take 4,519.9 um2, 68% of the routed
@@ -410,16 +411,15 @@ head's 6,647.3 um2, and their height (84.0 um for a bank, with the stores
 above) fixes the core's height. No unit was cut or padded to approach the
 estimate, and every lane and store is the one that the function needs.
 
-The top grows from 9,799 synthesized cells to 26,308 after routing. Of
-these, 9,367 are hold buffers, 5,097 slew and wire-length buffers from
-repair, 808 setup buffers, 650 port buffers and 385 clock buffers, against
-10,001 cells of logic, ties and clock gates (counted by instance name on
-the routed top of the release run). Of the hold buffers, 4,015 stand
-between the input stream's pins and the west-edge registers, which the
-minimum input delay of 0 against the mean clock arrival leaves with no
-hold margin, and 2,726 between the heads' result pins and the east-edge
-registers. This growth is a known weakness: it costs area and leakage in
-the strips, and it was not worked down.
+In release 1.1 the top grows from 9,799 synthesized cells to 15,559 after
+routing: 3,029 hold buffers, 851 setup buffers, 1,108 port buffers, 120
+slew and wire-length buffers and 523 clock cells, beside the logic, ties
+and clock gates (counted by instance name on the routed top, run
+top-route-19). Of the hold buffers, 1,290 stand between the input stream's
+pins and the west-edge registers and 1,139 on scan links. Release 1.0 had
+26,308 cells, 9,367 of them hold buffers and 5,097 slew and wire-length
+buffers; the causes and the changes are in the run records of the top's
+buffers and clock tree.
 
 Clocks and modes
 ----------------
@@ -443,3 +443,17 @@ behind ``clock_gate`` with their test enable on scan_en. Every scan chain
 stays in one clock domain: the head has four core_clk chains, and the top
 has four core_clk chains that pass through the four heads and a fifth on
 hclk.
+
+The top's core_clk tree follows the floorplan. A root buffer at the clock
+port on the north edge drives a trunk of four stations, one in the channel
+above each head's clock pin, down the column of heads. Each station drives
+its head's pin through a buffer of its own and a band buffer for the
+registers beside that head: taps for the west strip, the east strip and the
+channel, and the band's clock gates. The north strip has a band buffer on
+the root, and hclk one of its own. The tree builder builds only below the
+taps and gates. Each band, tap, gate and head is then delayed by a chain of
+buffers until its registers arrive with the latest head's registers at SS
+(498 ps at the mean in release 1.1, against 555 ps for the stock tree of
+release 1.0), so that every port path between the top and a head starts and
+ends on the same clock time and shares the trunk as common path. The six
+top SRAMs hang on a feed of their own from the root.

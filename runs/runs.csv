@@ -91,3 +91,16 @@ top-route-17,tca_top,routing,9.5,0.0,12.1,0,0,76237.4,,,top-ir.rst
 top-route-18,tca_top,routing,14.6,0.0,3.4,0,0,76237.4,,26308,top-ir.rst
 top-signoff-6,tca_top,sign-off,22.5,,3.1,,0,76237.4,,26308,top-ir.rst
 release-1.0,both,sign-off,22.5,,3.1,,0,76237.4,52.2,26308,release-1.0.rst
+top-causes-1,tca_top,sign-off,22.5,,3.1,,0,76237.4,,26308,top-buffer-causes.rst
+top-clock-1,tca_top,clock tree,,,,,,76237.4,,,top-clock-tree.rst
+top-clock-2,tca_top,routing,,,,,,76237.4,,,top-clock-tree.rst
+top-clock-3,tca_top,clock tree,,,,,,76237.4,,,top-clock-tree.rst
+top-clock-4,tca_top,routing,,,,,,76237.4,,,top-clock-tree.rst
+top-clock-5,tca_top,routing,,,,,,76237.4,,,top-clock-tree.rst
+top-clock-6,tca_top,routing,,,,,,76237.4,,,top-clock-tree.rst
+top-clock-7,tca_top,sign-off,89.1,,2.3,,,76237.4,,,top-clock-tree.rst
+top-clock-8,tca_top,sign-off,79.8,,-1.8,,,76237.4,,,top-clock-tree.rst
+top-clock-9,tca_top,sign-off,76.9,,4.8,,,76237.4,,,top-clock-tree.rst
+top-clock-10,tca_top,sign-off,89.1,,3.6,,,76237.4,,,top-clock-tree.rst
+top-clock-11,tca_top,sign-off,65.1,,8.3,,,76237.4,,,top-clock-tree.rst
+top-route-19,tca_top,sign-off,89.1,,3.6,,0,76237.4,,15559,top-clock-tree.rst
