@@ -103,8 +103,9 @@ BUFx2_ASAP7_75t_L and loaded with 4 fF.
 
 In shift every port has 3.0 ns in and out against its own clock.
 
-The Liberty views are timed with the level's own clock tree. The clock
-insertion that they give from the clock pin to the registers, at the
+The Liberty views are timed with the level's own clock tree. Release 1.1
+is commit ``28cdea2`` and release 1.0 is commit ``0a9f603``. The clock
+insertion that the views give from the clock pin to the registers, at the
 smallest input slew, is:
 
 .. list-table::
@@ -242,8 +243,8 @@ Power
 -----
 
 Power at the typical corner (TT, 0.7 V, 25 C) on the release layouts, from
-``make check-power`` in run release-1.0 (method and limits in the run
-record Typical power beside the power virus):
+``make check-power`` in runs release-1.1 and release-1.0 (method and limits
+in the run record Typical power beside the power virus):
 
 .. list-table::
    :header-rows: 1
@@ -257,10 +258,16 @@ record Typical power beside the power virus):
    * - four heads
      - 140.52
      - 146.20
-   * - top's own cells and SRAMs
+   * - top's own cells and SRAMs, release 1.1
+     - 27.48
+     - 27.92
+   * - top's own cells and SRAMs, release 1.0
      - 27.88
      - 28.51
-   * - whole block
+   * - whole block, release 1.1
+     - 168.00
+     - 174.12
+   * - whole block, release 1.0
      - 168.40
      - 174.71
 
@@ -268,8 +275,9 @@ The SRAMs draw the same in both workloads (28.01 mW a head, 18.93 mW at
 the top), since their views charge a fixed energy on every clock edge. The
 activity comes from zero-delay simulation, so glitches are not counted.
 Sign-off's power check, which charges the SRAMs the specification's IR
-figures on top of their Liberty power, gives 245.9 mW for the block under
-the virus, and the drop figures above rest on that.
+figures on top of their Liberty power, gives 245.3 mW for the block under
+the virus in release 1.1 (245.9 mW in release 1.0), and the drop figures
+above rest on that.
 
 Hand-off views
 --------------

@@ -378,8 +378,9 @@ Size
 The plan started from estimates of about 22,000 placed cells for a head,
 16,000 for the top's own logic and 104,000 for the block. The design as
 built is smaller, with LANES = 16, the largest value that the schedule
-allows. Release 1.1 changed the top's clock tree and repair settings, not
-its logic or the head:
+allows. Release 1.1 (commit ``28cdea2``) changed the top's clock tree and
+repair settings, not its logic or the head; release 1.0 is commit
+``0a9f603``:
 
 .. list-table::
    :header-rows: 1

@@ -104,3 +104,6 @@ top-clock-9,tca_top,sign-off,76.9,,4.8,,,76237.4,,,top-clock-tree.rst
 top-clock-10,tca_top,sign-off,89.1,,3.6,,,76237.4,,,top-clock-tree.rst
 top-clock-11,tca_top,sign-off,65.1,,8.3,,,76237.4,,,top-clock-tree.rst
 top-route-19,tca_top,sign-off,89.1,,3.6,,0,76237.4,,15559,top-clock-tree.rst
+record-1.1,both,sign-off,89.1,,3.6,,0,76237.4,52.2,15559,release-1.1.rst
+release-1.1a,both,sign-off,89.1,,3.6,,0,76237.4,52.2,15559,release-1.1.rst
+release-1.1,both,sign-off,89.1,,3.6,,0,76237.4,52.2,15559,release-1.1.rst

@@ -2,14 +2,17 @@ Top buffers and clock tree of release 1.0: causes
 ==================================================
 
 Run top-causes-1 read the release 1.0 layout of the top, rebuilt from commit
-``86e0fe7`` (the same layout as release 1.0: the top's DEF, the head's DEF
-and the sign-off figures came out equal). We counted the cells of each stage
+``86e0fe7``, whose sign-off figures came out equal to those of release 1.0
+(setup +22.5 ps, hold +3.1 ps, 26,308 placed cells). We counted the cells of each stage
 database by their name class, traced each buffer forward and back through
 buffers to the register, head pin or port that it serves, and read the clock
 arrival of every register from the routed database with the flow's SPEF, one
 corner a session. A top sign-off run on the same layout (rel10-top, setup
-+22.5 ps, hold +3.1 ps, skew 125.3 ps) gave the clock and slack figures. No
-layout was changed for this record.
++22.5 ps, hold +3.1 ps, skew 125.3 ps) gave the clock and slack figures;
+its power, IR and level checks could not run there, for want of the head's
+report in that folder, and a later run of those two checks alone with the
+head's report supplied the power and drop figures. No layout was changed
+for this record.
 
 Cells by stage
 --------------

@@ -189,6 +189,13 @@ because the head's GDS had been written again after the head's own run, and
    * - Static drop at virus power, VDD / VSS
      - 1.56% / 1.17%
      - 1.41% / 1.18%
+   * - Top's own cells and SRAMs, check-power, typical / virus (mW)
+     - 27.88 / 28.51 (release-1.0)
+     - 27.48 / 27.92 (release-1.1)
+
+The release runs read the top's drop as 1.61% / 1.19% (release-1.0) and
+1.46% / 1.20% (release-1.1), with the head's report of their own run; the
+two runs above took the head's report of one run for both sides.
 
 The SRAM lead misses the 50 ps at FF. The feed's pads stand together at
 the north edge and its long wire to the six SRAM buffers is routed lower
