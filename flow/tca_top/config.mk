@@ -19,7 +19,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach m,$(TOP_MACROS),$(PLATFOR
   $(HEAD_VIEWS)/tca_head_fast.lib
 
 # The platform sets its own list after this file, so override keeps ours.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* \
+# Of the xp families, only the kit's delay cells (HB1xp67 to HB4xp67) are
+# allowed, for hold repair on the long input and scan paths.
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* INV*xp*_ASAP7* MAJI*xp*_ASAP7* \
+  N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* \
   DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
 
 # FLOORPLAN
@@ -115,7 +118,9 @@ export HOLD_SLACK_MARGIN = 15
 # Signals stay on M2 to M7 (MAX_ROUTING_LAYER above), M8 and M9 carry power alone.
 export MIN_CLK_ROUTING_LAYER = M4
 
-# HOLD AFTER ROUTING
+# SRAM CLOCK LEAD AND HOLD AFTER ROUTING
+# On the extracted wires, the SRAM feed is trimmed to SRAM_CLOCK_LEAD and the
+# ends under ROUTED_HOLD_MARGIN get hold buffers.
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_hold_top.tcl
 export ROUTED_HOLD_MARGIN = 14
 
