@@ -174,6 +174,31 @@ proc band_of {y floors} {
     }
     return 0
 }
+# The stores' straps bar clock wires from crossing them, so a leaf that
+# took registers on both sides of a store ran around it (75 um of wire for
+# 17 um apart, 48 ps of slew at TT). The north strip's registers level with
+# the stores go to one tap for each bay between them, and those below the
+# stores to a tap of their own.
+set ::stores {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getName] ni $::env(HEAD_NAMES)} {
+        lappend ::stores [$inst getBBox]
+    }
+}
+set ::store_floor [tcl::mathfunc::min {*}[lmap box $::stores { $box yMin }]]
+proc north_bay {x y} {
+    if {$y < $::store_floor} {
+        return below
+    }
+    set bay 0
+    foreach box $::stores {
+        if {$x > [$box xMin]} {
+            incr bay
+        }
+    }
+    return bay$bay
+}
+
 set taps {}
 foreach term [concat $core_sinks $hclk_sinks] {
     set inst [$term getInst]
@@ -191,7 +216,9 @@ foreach term [concat $core_sinks $hclk_sinks] {
         $term connect [dict get $band_nets $band]
         continue
     }
-    if {$band in {north hclk}} {
+    if {$band eq "north"} {
+        set side [north_bay $x $y]
+    } elseif {$band eq "hclk"} {
         set side north
     } elseif {$x < $west_edge} {
         set side west
