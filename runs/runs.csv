@@ -107,3 +107,9 @@ top-route-19,tca_top,sign-off,89.1,,3.6,,0,76237.4,,15559,top-clock-tree.rst
 record-1.1,both,sign-off,89.1,,3.6,,0,76237.4,52.2,15559,release-1.1.rst
 release-1.1a,both,sign-off,89.1,,3.6,,0,76237.4,52.2,15559,release-1.1.rst
 release-1.1,both,sign-off,89.1,,3.6,,0,76237.4,52.2,15559,release-1.1.rst
+head-hold-1,tca_head,routing,,,,,,12734.9,,,top-sram-lead.rst
+top-sram-1,tca_top,routing,,,,,,76237.4,,,top-sram-lead.rst
+top-sram-2,tca_top,routing,,,,,,76237.4,,,top-sram-lead.rst
+top-sram-3,tca_top,sign-off,65.1,,8.3,,,76237.4,,,top-sram-lead.rst
+top-route-21,tca_top,sign-off,86.2,,9.6,,,76237.4,,,top-sram-lead.rst
+record-1.2,tca_top,sign-off,86.2,,9.6,,0,76237.4,,14665,top-sram-lead.rst
