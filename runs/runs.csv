@@ -113,3 +113,4 @@ top-sram-2,tca_top,routing,,,,,,76237.4,,,top-sram-lead.rst
 top-sram-3,tca_top,sign-off,65.1,,8.3,,,76237.4,,,top-sram-lead.rst
 top-route-21,tca_top,sign-off,86.2,,9.6,,,76237.4,,,top-sram-lead.rst
 record-1.2,tca_top,sign-off,86.2,,9.6,,0,76237.4,,14665,top-sram-lead.rst
+release-1.2,both,sign-off,86.2,,9.6,,0,76237.4,52.2,14665,release-1.2.rst

@@ -147,5 +147,7 @@ Not checked
 - The head trial's timing was not read, and its DRC was not run.
 - DRC read a fifth of the top's windows, as in every sign-off run.
 - The trim counts the pads that it adds by the removed pads' mean delay
-  and does not measure them before routing; top-route-21 landed 49.3 to
-  59.2 ps against the aim of at least 50, one SRAM 0.7 ps short.
+  and does not measure them before routing. On the flow's extraction
+  top-route-21 landed 49.3 to 59.2 ps against the aim of at least 50, one
+  SRAM 0.7 ps short; the same layout read with sign-off's extraction of
+  record-1.2 gives 51.5 to 61.3 ps at FF and 72.0 to 90.4 ps at SS.
