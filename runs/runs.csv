@@ -114,3 +114,8 @@ top-sram-3,tca_top,sign-off,65.1,,8.3,,,76237.4,,,top-sram-lead.rst
 top-route-21,tca_top,sign-off,86.2,,9.6,,,76237.4,,,top-sram-lead.rst
 record-1.2,tca_top,sign-off,86.2,,9.6,,0,76237.4,,14665,top-sram-lead.rst
 release-1.2,both,sign-off,86.2,,9.6,,0,76237.4,52.2,14665,release-1.2.rst
+head-hold-2,tca_head,routing,,,,,,12734.9,,,scan-hold.rst
+head-scan-1,tca_head,routing,,,,,,12734.9,,,scan-hold.rst
+head-scan-2,tca_head,sign-off,65.4,,11.0,,,12734.9,,,scan-hold.rst
+head-scan-3,tca_head,sign-off,66.4,,14.9,,,12734.9,,,scan-hold.rst
+top-scan-1,tca_top,routing,,,,,,76237.4,,,scan-hold.rst
