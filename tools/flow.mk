@@ -140,14 +140,12 @@ tca_top_CTS_OPTIONS := -no_timing -sink_clustering_size 14 -sink_clustering_max_
 # By default the router's hold repair also pads ends that meet the margin
 # narrowly: at global route 19 ends under the margin took 2,777 buffers.
 # -hold_missed_only pads the ends under the margin alone, at the tree, at
-# global route and on the routed wires, and on the head's routed wires too
-# (648 buffers without it, 5 with it). At global route the top also turns
+# global route and on the routed wires. At global route the top also turns
 # off the crosstalk cures (global_route_top.tcl).
 tca_top_CTS_VARS := HOLD_REPAIR_OPTIONS=-hold_missed_only
 tca_top_GRT_VARS := HOLD_REPAIR_OPTIONS=-hold_missed_only PRE_GLOBAL_ROUTE_TCL=$(call abs,tools/global_route_top.tcl)
 tca_top_GRT_HOOKS := tools/global_route_top.tcl
 tca_top_ROUTE_VARS := HOLD_REPAIR_OPTIONS=-hold_missed_only
-tca_head_ROUTE_VARS := HOLD_REPAIR_OPTIONS=-hold_missed_only
 
 define route_rules
 
