@@ -119,3 +119,5 @@ head-scan-1,tca_head,routing,,,,,,12734.9,,,scan-hold.rst
 head-scan-2,tca_head,sign-off,65.4,,11.0,,,12734.9,,,scan-hold.rst
 head-scan-3,tca_head,sign-off,66.4,,14.9,,,12734.9,,,scan-hold.rst
 top-scan-1,tca_top,routing,,,,,,76237.4,,,scan-hold.rst
+head-scan-4,tca_head,sign-off,65.4,,13.6,,,12734.9,,,scan-hold.rst
+top-scan-2,tca_top,sign-off,78.3,,-0.3,,,76237.4,,,scan-hold.rst

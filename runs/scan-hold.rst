@@ -84,20 +84,37 @@ taken into the project.
      - links between gates 122 against 369, hold buffers 2,016 against
        2,112 (916 on scan links, 1,057 on register inputs against 937), and
        999 setup buffers against 901: no fewer cells
+   * - head-scan-4
+     - head-scan-2, and hold repaired on the extracted routed head at a
+       margin of 14 ps, padding only the ends under it (commit ``a82aca7``)
+     - 5 buffers added after routing, 1,201 hold buffers in all; sign-off
+       setup +65.4 ps, hold +13.6 ps
+   * - top-scan-2
+     - release 1.2's top on the views of head-scan-4
+     - sign-off hold -0.3 ps at FF, from ``s_axis_tdata[100]`` to
+       ``u_stream_in.beat_data[100]``, whose clock under stream gate 0 came
+       61 ps after the reference register's under gate 3; skew 48.8 ps at
+       SS, setup +78.3 ps; reverted (``ed50657``)
 
 Placement sees the chains as nets, so a change to their order moved the
 registers, and the functional hold and setup repair changed by about as
-much as the scan links gained. At the head, the
-bar of +12.4 ps then costs about as many buffers as the stitching saves.
-The head's 774 links between gates remain the largest single cause of hold
-buffers in the block. A hold repair on sign-off's own parasitics after
-routing, which would pad only the few ends that fall under the bar, was
-not tried.
+much as the scan links gained. At the head, a larger margin to hold the bar
+of +12.4 ps cost about as many buffers as the stitching saved (head-
+scan-3). A hold repair on the head's extracted routed wires then lifted the
+few ends that fell under the bar with five buffers (head-scan-4), and the
+head closed with 446 fewer hold buffers and 5.4 ps more setup. The top,
+built again on that head's views, did not close: its input stream registers
+sit under four clock gates whose trees the top balances at SS, and one port
+path missed hold at FF by 0.3 ps. A new head therefore needs the top's
+input stream hold settled first, and release 1.2 keeps its head. The head's
+774 links between gates remain the largest single cause of hold buffers in
+the block.
 
 Not checked
 -----------
 
 - The scratch layouts were not run through DRC, LVS or the whole of
-  sign-off; head-scan-2 and head-scan-3 were read by ``signoff run --only
-  slack,clocks,electrical``, the others only by the flow's reports.
+  sign-off; head-scan-2 to head-scan-4 and top-scan-2 were read by
+  ``signoff run --only slack,clocks,electrical``, the others only by the
+  flow's reports.
 - head-hold-2's timing was not read.
