@@ -118,3 +118,7 @@ Not checked
   ``signoff run --only slack,clocks,electrical``, the others only by the
   flow's reports.
 - head-hold-2's timing was not read.
+- In top-scan-2, sign-off timed the input from the clock of
+  ``u_stream_in.beat_data[438]`` (267 ps at FF, against sign-off's mean
+  of 286 ps). Which register the flow's own session took as the reference,
+  and so why its routed hold repair did not see the miss, was not read.
