@@ -145,7 +145,10 @@ tca_top_CTS_OPTIONS := -no_timing -sink_clustering_size 14 -sink_clustering_max_
 tca_top_CTS_VARS := HOLD_REPAIR_OPTIONS=-hold_missed_only
 tca_top_GRT_VARS := HOLD_REPAIR_OPTIONS=-hold_missed_only PRE_GLOBAL_ROUTE_TCL=$(call abs,tools/global_route_top.tcl)
 tca_top_GRT_HOOKS := tools/global_route_top.tcl
-tca_top_ROUTE_VARS := HOLD_REPAIR_OPTIONS=-hold_missed_only
+# The router's own extraction of the routed top differs from sign-off's at
+# FF (see route_hold_top.tcl), so the top's routed steps extract with
+# openroad.
+tca_top_ROUTE_VARS := HOLD_REPAIR_OPTIONS=-hold_missed_only EXTRACT_EXE=$(shell command -v openroad)
 
 define route_rules
 
