@@ -115,7 +115,7 @@ doc/images/tca_top_ir_floorplan.png: build/tca_top/stamps/ir_floorplan.done
 # and the route hook repairs hold on the extracted wires.
 tca_top_PLACE_HOOKS += flow/place_groups_top.tcl
 tca_top_CTS_HOOKS := flow/cts_top.tcl flow/cts_repair_top.tcl flow/report_clock_top.tcl
-tca_top_ROUTE_HOOKS := flow/route_hold_top.tcl
+tca_top_ROUTE_HOOKS := flow/route_hold_top.tcl flow/extract_routed.tcl
 tca_top_FINAL_HOOKS := flow/final_rc_top.tcl flow/final_top.tcl flow/report_clock_top.tcl
 
 .PHONY: cts-top grt-top route-top gds-top

@@ -3,9 +3,19 @@ source [file join [file dirname $::env(POST_DETAIL_ROUTE_TCL)] report_clock_top.
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_2_route_hold.spef
 
+# The router's own extraction read the top's clock trunk and input paths up
+# to 17 ps apart from sign-off at FF: in run top-scan-2 it gave an input
+# stream port path +16.7 ps of hold where sign-off found -0.4 ps. The routed
+# layout is therefore extracted by EXTRACT_EXE from its DEF, with the
+# platform's via resistance, which reads that path as sign-off does.
 proc read_routed_wires {spef} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+    set ::env(EXTRACT_DEF) [file rootname $spef].def
+    set ::env(EXTRACT_SPEF) $spef
+    set ::env(EXTRACT_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+    write_def $::env(EXTRACT_DEF)
+    exec $::env(EXTRACT_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+        [file join [file dirname $::env(POST_DETAIL_ROUTE_TCL)] extract_routed.tcl] \
+        >& [file rootname $spef].log
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
@@ -156,14 +166,9 @@ if {[llength $removed] + [llength $added] > 0} {
 }
 
 # HOLD ON THE ROUTED WIRES
-# Hold is repaired on the global routes. On the extracted wires, sign-off
-# then found scan links that cross from one band of the clock trunk to the
-# next up to 13 ps shorter, since the trunk's wires take a larger share of a
-# band's delay at the fast corner. The routed layout is extracted here, and
-# ends under ROUTED_HOLD_MARGIN ps get hold buffers, which are placed and
-# routed incrementally. The flow's extraction reads those links about 10 ps
-# longer than sign-off, so the margin stands that far above the 4 ps that
-# the ends need.
+# Ends under ROUTED_HOLD_MARGIN ps on the extracted wires get hold buffers,
+# which are placed and routed incrementally. On wires extracted as sign-off
+# extracts them, that margin is the one that sign-off keeps.
 report_worst_slack -min -digits 1
 set before {}
 foreach inst [$block getInsts] {
