@@ -121,3 +121,7 @@ head-scan-3,tca_head,sign-off,66.4,,14.9,,,12734.9,,,scan-hold.rst
 top-scan-1,tca_top,routing,,,,,,76237.4,,,scan-hold.rst
 head-scan-4,tca_head,sign-off,65.4,,13.6,,,12734.9,,,scan-hold.rst
 top-scan-2,tca_top,sign-off,78.3,,-0.3,,,76237.4,,,scan-hold.rst
+top-scan-3,tca_top,sign-off,78.3,,9.8,,,76237.4,,,top-extraction.rst
+top-scan-4,tca_top,sign-off,27.0,,8.0,,,76237.4,,,top-extraction.rst
+top-route-22,tca_top,sign-off,86.2,,10.4,,,76237.4,,,top-extraction.rst
+record-1.3,tca_top,sign-off,86.2,,10.4,,0,76237.4,,14645,top-extraction.rst
