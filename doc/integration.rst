@@ -103,11 +103,11 @@ BUFx2_ASAP7_75t_L and loaded with 4 fF.
 
 In shift every port has 3.0 ns in and out against its own clock.
 
-The Liberty views are timed with the level's own clock tree. Release 1.2
-is commit ``627a2fd``, release 1.1 commit ``28cdea2`` and release 1.0
-commit ``0a9f603``. The clock
-insertion that the views give from the clock pin to the registers, at the
-smallest input slew, is:
+The Liberty views are timed with the level's own clock tree. Release 1.3 is
+commit ``aad6c29``, release 1.2 commit ``627a2fd``, release 1.1 commit
+``28cdea2`` and release 1.0 commit ``0a9f603``. The clock insertion that
+the views give from the clock pin to the registers, at the smallest input
+slew, is:
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +118,7 @@ smallest input slew, is:
      - TT (ps)
      - FF (ps)
    * - tca_top, core_clk
-     - 1.2
+     - 1.2 and 1.3
      - 351 to 511
      - 267 to 377
      - 212 to 311
@@ -133,7 +133,7 @@ smallest input slew, is:
      - 296 to 447
      - 241 to 366
    * - tca_top, hclk
-     - 1.2
+     - 1.2 and 1.3
      - 93 to 102
      - 68 to 75
      - 54 to 61
@@ -148,27 +148,28 @@ smallest input slew, is:
      - 48 to 57
      - 38 to 46
    * - tca_head, core_clk
-     - 1.0 to 1.2
+     - 1.0 to 1.3
      - 136 to 256
      - 100 to 190
      - 80 to 153
 
 The chip's tree must bring core_clk and hclk to the block's pins with the
-latency that its own port registers expect from these figures. In release
-1.2 the top's registers of core_clk arrive at 491 ps on average at SS, 363
-at TT and 289 at FF, within 40, 33 and 36 ps of each other (release 1.1:
-498, 369 and 294 ps, within 36, 39 and 49 ps); hclk's registers arrive
+latency that its own port registers expect from these figures. In releases
+1.2 and 1.3 the top's registers of core_clk arrive at 491 ps on average at
+SS, 363 at TT and 289 at FF, within 40, 33 and 36 ps of each other (release
+1.1: 498, 369 and 294 ps, within 36, 39 and 49 ps); hclk's registers arrive
 within 4 ps.
 
 Inside the top, the clock pins of the six SRAMs hang on a feed of their
 own, aimed 50 ps ahead of the mean of the flip-flops at the fast corner, to
 cover the SRAMs' input hold. The feed is set on the placement estimate and
-trimmed to that lead on the extracted routed wires, since its route must go
-around the stores. On the routed release 1.2 top the lead is 51.5 to 61.3
-ps at FF and 72.0 to 90.4 ps at SS, and 25 hold buffers stand on SRAM
-inputs (release 1.1: 31 to 37 ps and 44 to 55 ps, with 90 such buffers;
-release 1.0: 48.6 to 54.4 ps and 92 to 95 ps). The SRAMs are no sinks of
-the port budgets.
+trimmed to that lead on the routed wires, extracted with the platform's via
+resistance as sign-off extracts them, since its route must go around the
+stores. On the routed release 1.3 top the lead is 50.6 to 56.8 ps at FF and
+71.3 to 83.5 ps at SS, and 25 hold buffers stand on SRAM inputs (release
+1.2: 51.5 to 61.3 ps and 72.0 to 90.4 ps; release 1.1: 31 to 37 ps and 44
+to 55 ps, with 90 such buffers; release 1.0: 48.6 to 54.4 ps and 92 to 95
+ps). The SRAMs are no sinks of the port budgets.
 
 Streams
 -------
@@ -258,7 +259,8 @@ Power
 -----
 
 Power at the typical corner (TT, 0.7 V, 25 C) on the release layouts, from
-``make check-power`` in runs release-1.2, release-1.1 and release-1.0 (method and limits
+``make check-power`` in runs release-1.3, release-1.2, release-1.1 and
+release-1.0 (method and limits
 in the run record Typical power beside the power virus):
 
 .. list-table::
@@ -273,6 +275,9 @@ in the run record Typical power beside the power virus):
    * - four heads
      - 140.52
      - 146.20
+   * - top's own cells and SRAMs, release 1.3
+     - 27.18
+     - 27.53
    * - top's own cells and SRAMs, release 1.2
      - 27.19
      - 27.54
@@ -282,6 +287,9 @@ in the run record Typical power beside the power virus):
    * - top's own cells and SRAMs, release 1.0
      - 27.88
      - 28.51
+   * - whole block, release 1.3
+     - 167.70
+     - 173.73
    * - whole block, release 1.2
      - 167.71
      - 173.74
@@ -297,8 +305,8 @@ the top), since their views charge a fixed energy on every clock edge. The
 activity comes from zero-delay simulation, so glitches are not counted.
 Sign-off's power check, which charges the SRAMs the specification's IR
 figures on top of their Liberty power, gives 244.9 mW for the block under
-the virus in release 1.2 (245.3 mW in release 1.1, 245.9 mW in release
-1.0), and the drop figures
+the virus in releases 1.2 and 1.3 (245.3 mW in release 1.1, 245.9 mW in
+release 1.0), and the drop figures
 above rest on that.
 
 Hand-off views

@@ -378,9 +378,9 @@ Size
 The plan started from estimates of about 22,000 placed cells for a head,
 16,000 for the top's own logic and 104,000 for the block. The design as
 built is smaller, with LANES = 16, the largest value that the schedule
-allows. Releases 1.1 (commit ``28cdea2``) and 1.2 (commit ``627a2fd``)
-changed the top's clock tree and repair settings, not its logic or the
-head; release 1.0 is commit ``0a9f603``:
+allows. Releases 1.1 (commit ``28cdea2``), 1.2 (commit ``627a2fd``) and
+1.3 (commit ``aad6c29``) changed the top's clock tree and repair settings,
+not its logic or the head; release 1.0 is commit ``0a9f603``:
 
 .. list-table::
    :header-rows: 1
@@ -391,9 +391,11 @@ head; release 1.0 is commit ``0a9f603``:
      - Placed, release 1.0
      - Placed, release 1.1
      - Placed, release 1.2
+     - Placed, release 1.3
    * - tca_head
      - about 22,000
      - 10,460
+     - 12,867
      - 12,867
      - 12,867
      - 12,867
@@ -403,12 +405,14 @@ head; release 1.0 is commit ``0a9f603``:
      - 26,308
      - 15,559
      - 14,665
+     - 14,645
    * - Block (four heads and the top)
      - about 104,000
      -
      - 77,776
      - 67,027
      - 66,133
+     - 66,113
 
 The head's outline is set by its six SRAMs, not by its logic. The three
 banks and three attention stores take 4,519.9 um2, 68% of the routed
@@ -416,16 +420,17 @@ head's 6,647.3 um2, and their height (84.0 um for a bank, with the stores
 above) fixes the core's height. No unit was cut or padded to approach the
 estimate, and every lane and store is the one that the function needs.
 
-In release 1.2 the top grows from 9,799 synthesized cells to 14,665 after
-routing: 2,112 hold buffers, 901 setup buffers, 1,057 port buffers, 161
-slew and wire-length buffers and 525 clock cells, beside the logic, ties
-and clock gates (counted by instance name on the routed top, run
-top-route-21). Hold repair at the top takes the kit's delay cells, and of
-its buffers 1,123 stand on scan links and 469 between the input stream's
-pins and the west-edge registers. Release 1.1 had 15,559 cells with 3,029
-hold buffers, and release 1.0 26,308 cells, 9,367 of them hold buffers and
-5,097 slew and wire-length buffers; the causes and the changes are in the
-run records of the top's buffers, clock tree and SRAM clock lead.
+In release 1.3 the top grows from 9,799 synthesized cells to 14,645 after
+routing: 2,096 hold buffers, 901 setup buffers, 1,057 port buffers, 161
+slew and wire-length buffers and 521 clock cells, beside the logic, ties
+and clock gates (counted by instance name on the routed top of run
+release-1.3). Hold repair at the top takes the kit's delay cells, and of
+its buffers 1,115 stand on scan links and 469 between the input stream's
+pins and the west-edge registers. Release 1.2 had 14,665 cells with 2,112
+hold buffers, release 1.1 15,559 cells with 3,029, and release 1.0 26,308
+cells, 9,367 of them hold buffers and 5,097 slew and wire-length buffers;
+the causes and the changes are in the run records of the top's buffers,
+clock tree, SRAM clock lead and extraction.
 
 Clocks and modes
 ----------------
@@ -465,4 +470,5 @@ for the stock tree of release 1.0), so that every port path between the top
 and a head starts and ends on the same clock time and shares the trunk as
 common path. The six top SRAMs hang on a feed of their own from the root,
 set 50 ps ahead of the flops' mean at FF on the placement estimate and
-trimmed to that lead again on the extracted routed wires.
+trimmed to that lead again on the routed wires, extracted with the
+platform's via resistance as sign-off extracts them.

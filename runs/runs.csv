@@ -125,3 +125,4 @@ top-scan-3,tca_top,sign-off,78.3,,9.8,,,76237.4,,,top-extraction.rst
 top-scan-4,tca_top,sign-off,27.0,,8.0,,,76237.4,,,top-extraction.rst
 top-route-22,tca_top,sign-off,86.2,,10.4,,,76237.4,,,top-extraction.rst
 record-1.3,tca_top,sign-off,86.2,,10.4,,0,76237.4,,14645,top-extraction.rst
+release-1.3,both,sign-off,86.2,,10.4,,0,76237.4,52.2,14645,release-1.3.rst
