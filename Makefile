@@ -33,7 +33,8 @@ place-head: build/tca_head/stamps/place.done doc/images/tca_head_place.png
 # Global routing is its own stage, so that congestion and timing can be
 # judged there before detailed routing.
 tca_head_CTS_HOOKS := flow/cts_head.tcl flow/cts_repair_head.tcl flow/report_clock_head.tcl
-tca_head_FINAL_HOOKS := flow/final_head.tcl flow/report_clock_head.tcl
+tca_head_ROUTE_HOOKS := flow/route_hold_head.tcl flow/route_hold.tcl flow/routed_wires.tcl flow/extract_routed.tcl
+tca_head_FINAL_HOOKS := flow/final_head.tcl flow/report_clock_head.tcl flow/routed_wires.tcl flow/extract_routed.tcl
 
 .PHONY: cts-head grt-head route-head gds-head
 
@@ -115,8 +116,8 @@ doc/images/tca_top_ir_floorplan.png: build/tca_top/stamps/ir_floorplan.done
 # and the route hook repairs hold on the extracted wires.
 tca_top_PLACE_HOOKS += flow/place_groups_top.tcl
 tca_top_CTS_HOOKS := flow/cts_top.tcl flow/cts_repair_top.tcl flow/report_clock_top.tcl
-tca_top_ROUTE_HOOKS := flow/route_hold_top.tcl flow/extract_routed.tcl
-tca_top_FINAL_HOOKS := flow/final_rc_top.tcl flow/final_top.tcl flow/report_clock_top.tcl
+tca_top_ROUTE_HOOKS := flow/route_hold_top.tcl flow/route_hold.tcl flow/routed_wires.tcl flow/extract_routed.tcl
+tca_top_FINAL_HOOKS := flow/final_rc_top.tcl flow/final_top.tcl flow/report_clock_top.tcl flow/routed_wires.tcl flow/extract_routed.tcl
 
 .PHONY: cts-top grt-top route-top gds-top
 

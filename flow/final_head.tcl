@@ -1,12 +1,13 @@
 source [file join [file dirname $::env(POST_FINAL_REPORT_TCL)] report_clock_head.tcl]
 
 # PARASITICS BY CORNER
-# The stock report reads the extracted SPEF once. Each corner reads it for
-# itself, so that hold at the fast corner is timed on the extracted wires.
+# The stock report extracts with the router's own rules and reads the SPEF
+# once. The layout is extracted again as sign-off extracts it, and that SPEF
+# replaces the stock one, so that these reports, the timing views and the
+# hand-off SPEF agree with sign-off. Each corner reads it for itself.
+source [file join [file dirname $::env(POST_FINAL_REPORT_TCL)] routed_wires.tcl]
+read_routed_wires $::env(RESULTS_DIR)/6_final.spef
 set corners $::env(CORNERS)
-foreach corner $corners {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
 
 # TIMING BY CORNER
 set reports $::env(REPORTS_DIR)

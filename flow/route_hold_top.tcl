@@ -3,24 +3,7 @@ source [file join [file dirname $::env(POST_DETAIL_ROUTE_TCL)] report_clock_top.
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_2_route_hold.spef
 
-# The router's own extraction read the top's clock trunk and input paths up
-# to 17 ps apart from sign-off at FF: in run top-scan-2 it gave an input
-# stream port path +16.7 ps of hold where sign-off found -0.4 ps. The routed
-# layout is therefore extracted by EXTRACT_EXE from its DEF, with the
-# platform's via resistance, which reads that path as sign-off does.
-proc read_routed_wires {spef} {
-    set ::env(EXTRACT_DEF) [file rootname $spef].def
-    set ::env(EXTRACT_SPEF) $spef
-    set ::env(EXTRACT_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
-    write_def $::env(EXTRACT_DEF)
-    exec $::env(EXTRACT_EXE) -exit -no_init -threads $::env(NUM_CORES) \
-        [file join [file dirname $::env(POST_DETAIL_ROUTE_TCL)] extract_routed.tcl] \
-        >& [file rootname $spef].log
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
-    }
-}
-
+source [file join [file dirname $::env(POST_DETAIL_ROUTE_TCL)] routed_wires.tcl]
 read_routed_wires $spef
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
@@ -165,34 +148,4 @@ if {[llength $removed] + [llength $added] > 0} {
     report_clock_top $::env(REPORTS_DIR)/5_2_route_sram_clock.txt $::env(CORNERS)
 }
 
-# HOLD ON THE ROUTED WIRES
-# Ends under ROUTED_HOLD_MARGIN ps on the extracted wires get hold buffers,
-# which are placed and routed incrementally. On wires extracted as sign-off
-# extracts them, that margin is the one that sign-off keeps.
-report_worst_slack -min -digits 1
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-}
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-    {*}[expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
-detailed_placement
-set added 0
-foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
-        continue
-    }
-    incr added
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-global_route -end_incremental
-puts "Routed hold repair: $added cells added"
-if {$added > 0} {
-    detailed_route {*}$::all_args
-}
+source [file join [file dirname $::env(POST_DETAIL_ROUTE_TCL)] route_hold.tcl]

@@ -1,7 +1,11 @@
 # Chains are stitched by location once the cells have a first place. The
 # flops of each clock are cut into vertical stripes of equal count, one per
 # chain, and each stripe is walked down its west half and up its east half in
-# bands, so that both ends of a chain lie near the north edge.
+# bands, so that both ends of a chain lie near the north edge. Each link
+# then takes, of the next SCAN_GATE_WINDOW flops of that walk, the first
+# under the same clock gate as the flop before it, since the trees of two
+# gates can arrive 30 ps apart at FF and a link between them then needs
+# hold buffers. The chain stays near the walk, and placement is not pulled.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
@@ -65,6 +69,38 @@ proc walk {flops descending} {
     return $order
 }
 
+proc clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal] && [string match {ICG*} [[[$term getInst] getMaster] getName]]} {
+                return [[$term getInst] getName]
+            }
+        }
+    }
+    return ""
+}
+
+proc by_gate {order} {
+    set window $::env(SCAN_GATE_WINDOW)
+    set result {}
+    set gate ""
+    while {[llength $order] > 0} {
+        set pick 0
+        for {set index 0} {$index < min($window, [llength $order])} {incr index} {
+            if {[clock_gate [lindex $order $index]] eq $gate} {
+                set pick $index
+                break
+            }
+        }
+        set inst [lindex $order $pick]
+        set order [lreplace $order $pick $pick]
+        lappend result $inst
+        set gate [clock_gate $inst]
+    }
+    return $result
+}
+
 proc first_stage {inst} {
     if {![info exists ::env(SCAN_FIRST_STAGES)]} {
         return 0
@@ -125,7 +161,7 @@ dict for {clock chains} $::env(SCAN_CHAINS) {
                 lappend east $flop
             }
         }
-        set order [lmap flop [concat [walk $west 1] [walk $east 0]] { lindex $flop 0 }]
+        set order [by_gate [lmap flop [concat [walk $west 1] [walk $east 0]] { lindex $flop 0 }]]
 
         # A chain must not end on the first stage of a synchroniser, so the
         # nearest flop before it that is no such stage takes the last place.

@@ -52,6 +52,7 @@ export PDN_TCL = $(HEAD_FLOW)/pdn_head.tcl
 # Scan chains by clock: the scan_in and scan_out bits that each clock's chains take.
 export SCAN_CHAINS = core_clk {0 1 2 3}
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HEAD_FLOW)/scan_stitch.tcl
+export SCAN_GATE_WINDOW = 16
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -78,6 +79,14 @@ export HOLD_SLACK_MARGIN = 15
 # ROUTING
 # Signals stay on M2 to M5 (MAX_ROUTING_LAYER above), the clock on M4 and M5.
 export MIN_CLK_ROUTING_LAYER = M4
+
+# HOLD AFTER ROUTING
+# Ends under ROUTED_HOLD_MARGIN on the routed wires, extracted as sign-off
+# extracts them, get hold buffers.
+export POST_DETAIL_ROUTE_TCL = $(HEAD_FLOW)/route_hold_head.tcl
+export ROUTED_HOLD_MARGIN = 14
+# Ohm a cut, from the platform's RC settings for the estimates.
+export VIA_RESISTANCE = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
 
 # FINISH
 # Neither SRAM has a layout in the kit, so the merge lets both stand as
