@@ -94,7 +94,8 @@ foreach name $::env(HEAD_NAMES) {
     lappend heads [list $name [[$head getBBox] yMin] $head]
 }
 set heads [lsort -integer -decreasing -index 1 $heads]
-set north_edge [[[lindex $heads 0 2] getBBox] yMax]
+set ::north_edge [[[lindex $heads 0 2] getBBox] yMax]
+set north_edge $::north_edge
 set west_edge [[[lindex $heads 0 2] getBBox] xMin]
 set east_edge [[[lindex $heads 0 2] getBBox] xMax]
 
@@ -125,55 +126,7 @@ foreach entry $heads {
 }
 dict set band_nets hclk [add_clock_buffer clk_band_hclk $::env(CLOCK_BAND_CELL) [port_net hclk] {*}[middle $hclk_sinks]]
 
-# LARGE CLOCK GATES
-# A gate of more than CLOCK_GATE_LARGE registers takes CLOCK_GATE_CELL,
-# stands at the middle of its registers and drives them through a tap. An
-# ICGx1 where placement left it gave the tree of 128 stream registers 150 to
-# 190 ps at SS and 20 ps of skew, against 65 to 75 ps and 10 ps for a tap of
-# as many free registers. A gate that joined a strip region for placement
-# leaves it, or legalization pulls it back.
-set clock_tree_nets {}
-set gate_index 0
-foreach inst [$block getInsts] {
-    if {![string match {ICG*} [[$inst getMaster] getName]]} {
-        continue
-    }
-    set gated_net [[$inst findITerm GCLK] getNet]
-    $gated_net rename clk_gated_$gate_index
-    set loads [clock_sinks $gated_net]
-    if {[llength $loads] <= $::env(CLOCK_GATE_LARGE)} {
-        lappend clock_tree_nets [$gated_net getName]
-        incr gate_index
-        continue
-    }
-    $inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
-    set group [$inst getGroup]
-    if {$group ne "NULL"} {
-        $group removeInst $inst
-    }
-    lassign [middle $loads] x y
-    $inst setLocation [expr {round($x)}] [expr {round($y)}]
-    $inst setPlacementStatus PLACED
-    set tap_net [add_clock_buffer clk_gate_tap_$gate_index $::env(CLOCK_TAP_CELL) $gated_net $x $y]
-    foreach term $loads {
-        $term disconnect
-        $term connect $tap_net
-    }
-    lappend clock_tree_nets [$tap_net getName]
-    incr gate_index
-}
-
-# SINKS TO BANDS
-# A register goes to the tap of its band and side, a clock gate to its band
-# net, where it stands level with the taps.
-proc band_of {y floors} {
-    dict for {band floor} $floors {
-        if {$y >= $floor} {
-            return $band
-        }
-    }
-    return 0
-}
+# NORTH STRIP BAYS
 # The stores' straps bar clock wires from crossing them, so a leaf that
 # took registers on both sides of a store ran around it (75 um of wire for
 # 17 um apart, 48 ps of slew at TT). The north strip's registers level with
@@ -199,6 +152,76 @@ proc north_bay {x y} {
     return bay$bay
 }
 
+# LARGE CLOCK GATES
+# A gate of more than CLOCK_GATE_LARGE registers takes CLOCK_GATE_CELL,
+# stands at the middle of its registers and drives them through a tap. An
+# ICGx1 where placement left it gave the tree of 128 stream registers 150 to
+# 190 ps at SS and 20 ps of skew, against 65 to 75 ps and 10 ps for a tap of
+# as many free registers. A gate that joined a strip region for placement
+# leaves it, or legalization pulls it back.
+#
+# A small gate that placement left in another bay of the north strip than
+# its registers had its leaf run around a store: in run top-scan-3 three of
+# the softmax's gates stood west of a store with their registers east of
+# it. Such a gate moves to the middle of its registers. Moving every gate
+# there lost 51 ps of setup (run top-scan-4), so the others stay.
+proc move_to_bay {inst loads} {
+    lassign [[$inst findITerm CLK] getAvgXY] found gate_x gate_y
+    lassign [middle $loads] x y
+    if {$gate_y < $::north_edge || [north_bay $gate_x $gate_y] eq [north_bay $x $y]} {
+        return
+    }
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    incr ::gates_moved
+}
+
+set ::gates_moved 0
+set clock_tree_nets {}
+set gate_index 0
+foreach inst [$block getInsts] {
+    if {![string match {ICG*} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    $gated_net rename clk_gated_$gate_index
+    set loads [clock_sinks $gated_net]
+    if {[llength $loads] <= $::env(CLOCK_GATE_LARGE)} {
+        move_to_bay $inst $loads
+        lappend clock_tree_nets [$gated_net getName]
+        incr gate_index
+        continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+        $group removeInst $inst
+    }
+    lassign [middle $loads] x y
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    set tap_net [add_clock_buffer clk_gate_tap_$gate_index $::env(CLOCK_TAP_CELL) $gated_net $x $y]
+    foreach term $loads {
+        $term disconnect
+        $term connect $tap_net
+    }
+    lappend clock_tree_nets [$tap_net getName]
+    incr gate_index
+}
+
+puts "small clock gates moved into their registers' bay: $::gates_moved"
+
+# SINKS TO BANDS
+# A register goes to the tap of its band and side, a clock gate to its band
+# net, where it stands level with the taps.
+proc band_of {y floors} {
+    dict for {band floor} $floors {
+        if {$y >= $floor} {
+            return $band
+        }
+    }
+    return 0
+}
 set taps {}
 foreach term [concat $core_sinks $hclk_sinks] {
     set inst [$term getInst]

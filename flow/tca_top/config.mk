@@ -112,7 +112,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts_repair_top.tcl
 export TOP_SDC_FILE = $(abspath $(TOP_FLOW)/../constraints/tca_top_func.sdc)
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 # Signals stay on M2 to M7 (MAX_ROUTING_LAYER above), M8 and M9 carry power alone.
