@@ -8,6 +8,10 @@ KIT_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/as
 SYNTH_EXE := gatesyn
 PNR_EXE := /usr/local/bin/laypnr
 IMAGE_EXE := openroad
+# The router's own extraction reads the routed top up to 17 ps apart from
+# sign-off at FF (route_hold_top.tcl), so the routed and final steps of both
+# levels extract with openroad.
+EXTRACT_EXE := $(shell command -v openroad)
 FLOW_THREADS := 8
 
 # Slow standard cells. LVT leads, since the first file sets the units.
@@ -66,6 +70,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(call abs,$($(1)_SDC)) \
   SYNTH_NETLIST_FILES=$(call abs,build/$(1)/results/1_synth.v) \
   OPENROAD_EXE=$(PNR_EXE) \
+  EXTRACT_EXE=$(EXTRACT_EXE) \
   NUM_CORES=$(FLOW_THREADS) \
   -o $(call abs,build/$(1)/results/1_2_yosys.v) \
   -o $(call abs,build/$(1)/results/1_2_yosys.sdc)
@@ -140,15 +145,13 @@ tca_top_CTS_OPTIONS := -no_timing -sink_clustering_size 14 -sink_clustering_max_
 # By default the router's hold repair also pads ends that meet the margin
 # narrowly: at global route 19 ends under the margin took 2,777 buffers.
 # -hold_missed_only pads the ends under the margin alone, at the tree, at
-# global route and on the routed wires. At global route the top also turns
+# global route and on the routed wires of both levels. At global route the top also turns
 # off the crosstalk cures (global_route_top.tcl).
 tca_top_CTS_VARS := HOLD_REPAIR_OPTIONS=-hold_missed_only
 tca_top_GRT_VARS := HOLD_REPAIR_OPTIONS=-hold_missed_only PRE_GLOBAL_ROUTE_TCL=$(call abs,tools/global_route_top.tcl)
 tca_top_GRT_HOOKS := tools/global_route_top.tcl
-# The router's own extraction of the routed top differs from sign-off's at
-# FF (see route_hold_top.tcl), so the top's routed steps extract with
-# openroad.
-tca_top_ROUTE_VARS := HOLD_REPAIR_OPTIONS=-hold_missed_only EXTRACT_EXE=$(shell command -v openroad)
+tca_top_ROUTE_VARS := HOLD_REPAIR_OPTIONS=-hold_missed_only
+tca_head_ROUTE_VARS := HOLD_REPAIR_OPTIONS=-hold_missed_only
 
 define route_rules
 
