@@ -126,3 +126,7 @@ top-scan-4,tca_top,sign-off,27.0,,8.0,,,76237.4,,,top-extraction.rst
 top-route-22,tca_top,sign-off,86.2,,10.4,,,76237.4,,,top-extraction.rst
 record-1.3,tca_top,sign-off,86.2,,10.4,,0,76237.4,,14645,top-extraction.rst
 release-1.3,both,sign-off,86.2,,10.4,,0,76237.4,52.2,14645,release-1.3.rst
+head-scan-5,tca_head,sign-off,65.4,,14.1,,,12734.9,,12487,scan-stitch-margin.rst
+top-scan-5,tca_top,sign-off,70.5,,11.7,,,76237.4,,14475,scan-stitch-margin.rst
+top-scan-6,tca_top,sign-off,66.5,,10.0,,,76237.4,,13580,scan-stitch-margin.rst
+record-1.4,both,sign-off,65.4,,10.0,,0,76237.4,51.9,13580,scan-stitch-margin.rst
