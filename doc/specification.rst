@@ -380,7 +380,9 @@ The plan started from estimates of about 22,000 placed cells for a head,
 built is smaller, with LANES = 16, the largest value that the schedule
 allows. Releases 1.1 (commit ``28cdea2``), 1.2 (commit ``627a2fd``) and
 1.3 (commit ``aad6c29``) changed the top's clock tree and repair settings,
-not its logic or the head; release 1.0 is commit ``0a9f603``:
+not its logic or the head. Release 1.4 (commit ``9d8a9c6``) stitched the
+head's scan chains within its clock gates and changed the hold repair of
+both levels, not their logic. Release 1.0 is commit ``0a9f603``:
 
 .. list-table::
    :header-rows: 1
@@ -392,6 +394,7 @@ not its logic or the head; release 1.0 is commit ``0a9f603``:
      - Placed, release 1.1
      - Placed, release 1.2
      - Placed, release 1.3
+     - Placed, release 1.4
    * - tca_head
      - about 22,000
      - 10,460
@@ -399,6 +402,7 @@ not its logic or the head; release 1.0 is commit ``0a9f603``:
      - 12,867
      - 12,867
      - 12,867
+     - 12,487
    * - tca_top, own cells
      - about 16,000
      - 9,799
@@ -406,6 +410,7 @@ not its logic or the head; release 1.0 is commit ``0a9f603``:
      - 15,559
      - 14,665
      - 14,645
+     - 13,580
    * - Block (four heads and the top)
      - about 104,000
      -
@@ -413,24 +418,26 @@ not its logic or the head; release 1.0 is commit ``0a9f603``:
      - 67,027
      - 66,133
      - 66,113
+     - 63,528
 
 The head's outline is set by its six SRAMs, not by its logic. The three
 banks and three attention stores take 4,519.9 um2, 68% of the routed
-head's 6,647.3 um2, and their height (84.0 um for a bank, with the stores
+head's 6,614.3 um2, and their height (84.0 um for a bank, with the stores
 above) fixes the core's height. No unit was cut or padded to approach the
 estimate, and every lane and store is the one that the function needs.
 
-In release 1.3 the top grows from 9,799 synthesized cells to 14,645 after
-routing: 2,096 hold buffers, 901 setup buffers, 1,057 port buffers, 161
-slew and wire-length buffers and 521 clock cells, beside the logic, ties
-and clock gates (counted by instance name on the routed top of run
-release-1.3). Hold repair at the top takes the kit's delay cells, and of
-its buffers 1,115 stand on scan links and 469 between the input stream's
-pins and the west-edge registers. Release 1.2 had 14,665 cells with 2,112
-hold buffers, release 1.1 15,559 cells with 3,029, and release 1.0 26,308
-cells, 9,367 of them hold buffers and 5,097 slew and wire-length buffers;
-the causes and the changes are in the run records of the top's buffers,
-clock tree, SRAM clock lead and extraction.
+In release 1.4 the top grows from 9,789 synthesized cells to 13,580 after
+routing: 995 hold buffers, 934 setup buffers, 1,106 port buffers, 108 slew
+and wire-length buffers and 495 clock cells, beside the logic, ties and
+clock gates (counted by instance name on the routed top of run
+release-1.4). Of its hold buffers, 345 stand on links into a scan input and
+460 between the input stream's pins and the west-edge registers. Release
+1.3 had 14,645 cells with 2,096 hold buffers, release 1.2 14,665 cells with
+2,112, release 1.1 15,559 cells with 3,029, and release 1.0 26,308 cells,
+9,367 of them hold buffers and 5,097 slew and wire-length buffers. The head
+of release 1.4 has 1,205 hold buffers against 1,647. The causes and the
+changes are in the run records of the top's buffers, clock tree, SRAM clock
+lead and extraction, and of the head's chains by clock gate.
 
 Clocks and modes
 ----------------
@@ -453,7 +460,9 @@ high. There is no scan clock port and no clock mux. Clock gates are ICGs
 behind ``clock_gate`` with their test enable on scan_en. Every scan chain
 stays in one clock domain: the head has four core_clk chains, and the top
 has four core_clk chains that pass through the four heads and a fifth on
-hclk.
+hclk. The head's chains are stitched by location, and each link takes the
+next flop under the same clock gate where one stands among the next 16 of
+the walk, since the trees of two gates can arrive 30 ps apart at FF.
 
 The top's core_clk tree follows the floorplan. A root buffer at the clock
 port on the north edge drives a trunk of four stations, one in the channel
@@ -462,13 +471,16 @@ its head's pin through a buffer of its own and a band buffer for the
 registers beside that head: taps for the west strip, the east strip and the
 channel, and the band's clock gates. The north strip has a band buffer on
 the root, with a tap for each bay between its stores and one below them,
-since no clock wire can cross a store's straps, and hclk has one of its own. The tree builder builds only below the
+since no clock wire can cross a store's straps, and hclk has one of its
+own. A small clock gate that placement left in another bay than its
+registers moves to their middle. The tree builder builds only below the
 taps and gates. Each band, tap, gate and head is then delayed by a chain of
 buffers until its registers arrive with the latest head's registers at SS
-(491 ps at the mean in release 1.2, 498 ps in release 1.1, against 555 ps
-for the stock tree of release 1.0), so that every port path between the top
-and a head starts and ends on the same clock time and shares the trunk as
-common path. The six top SRAMs hang on a feed of their own from the root,
-set 50 ps ahead of the flops' mean at FF on the placement estimate and
-trimmed to that lead again on the routed wires, extracted with the
-platform's via resistance as sign-off extracts them.
+(478 ps at the mean in release 1.4, 491 ps in release 1.2, 498 ps in
+release 1.1, against 555 ps for the stock tree of release 1.0), so that
+every port path between the top and a head starts and ends on the same
+clock time and shares the trunk as common path. The six top SRAMs hang on a
+feed of their own from the root, set 50 ps ahead of the flops' mean at FF
+on the placement estimate and trimmed to that lead again on the routed
+wires, extracted with the platform's via resistance as sign-off extracts
+them.

@@ -129,4 +129,6 @@ release-1.3,both,sign-off,86.2,,10.4,,0,76237.4,52.2,14645,release-1.3.rst
 head-scan-5,tca_head,sign-off,65.4,,14.1,,,12734.9,,12487,scan-stitch-margin.rst
 top-scan-5,tca_top,sign-off,70.5,,11.7,,,76237.4,,14475,scan-stitch-margin.rst
 top-scan-6,tca_top,sign-off,66.5,,10.0,,,76237.4,,13580,scan-stitch-margin.rst
-record-1.4,both,sign-off,65.4,,10.0,,0,76237.4,51.9,13580,scan-stitch-margin.rst
+record-1.4,both,sign-off,66.5,,10.0,,0,76237.4,51.9,13580,scan-stitch-margin.rst
+head-hold-3,tca_head,routing,,,13.9,,,12734.9,,12387,scan-stitch-margin.rst
+release-1.4,both,sign-off,66.5,,10.0,,0,76237.4,51.9,13580,release-1.4.rst
