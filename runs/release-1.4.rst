@@ -99,9 +99,20 @@ The top's skews at SS and FF and the SRAM leads come from the flow's final
 report, which now times the layout on sign-off's extraction. Sign-off's own
 skew figure, 37.5 ps, is the larger of the two.
 
-The top's SLVT share rose from 4.49% to 7.64% (1,037 of 13,580 cells). The
-top's netlist was synthesized again on the new head's views (9,789 cells
-against 9,799), and the cells that repair took were not sorted by cause.
+The top's SLVT share rose from 4.49% to 7.64% (1,037 of 13,580 cells).
+Placement left 464 SLVT cells (543 in release 1.3), and the setup repair
+after the tree took the rest. It starts from the scan link into
+``u_head0/scan_in[1]`` at -299.8 ps (-189.6 ps at ``scan_in[3]`` in release
+1.3) and sizes cells on paths that met as well: 3,587 cells were resized,
+1,362 of them to another Vt, against 2,714 and 861 in release 1.3 (log
+lines in the tools' excerpts).
+
+In run top-repair-1 the router's repair after the tree was held to the cells
+of failing paths by an option of its own: 541 SLVT cells and 13,511 placed cells,
+but setup +46.5 ps and hold +8.1 ps on the flow's extraction, with 111 hold
+buffers added after routing, since the tree step then repaired no setup at
+all and left it to global route. It was not taken. Leakage at TT rose from
+0.793 to 0.797 mW, so the extra SLVT cells cost little.
 
 The hand-off in ``build/handoff`` held, for each level, the GDS, LEF,
 Liberty and SPEF for the slow, typical and fast corners, the netlist, the
