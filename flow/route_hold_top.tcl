@@ -17,10 +17,14 @@ report_worst_slack -min -digits 1
 # estimate's length, and each SRAM comes late by its share of that detour.
 # The flow's extraction and sign-off agree on these arrivals. Pads are
 # therefore taken out of the feed until the latest SRAM clock pin leads the
-# flops' mean by at least SRAM_CLOCK_LEAD at SRAM_CLOCK_CORNER on the
-# extracted wires. An SRAM that then leads by a whole pad or more gets pads
+# flops' mean by SRAM_CLOCK_LEAD and SRAM_TRIM_GUARD at SRAM_CLOCK_CORNER on
+# the extracted wires. An SRAM that then leads by a whole pad more gets pads
 # of the first of CLOCK_PAD_CELLS in front of its buffer, counted by the
-# removed pads' mean delay. The changed nets are routed again.
+# removed pads' mean delay. The changed nets are routed again and extracted,
+# and the trim is measured again: a pad counts by its delay before the
+# reroute, which in release 1.4 read 9.9 ps for a gain of 8.8 ps, so the
+# guard covers that error and a further round, up to SRAM_TRIM_ROUNDS in
+# all, takes any SRAM that is still short of SRAM_CLOCK_LEAD.
 proc pads_ahead {term} {
     set pads {}
     set net [$term getNet]
@@ -89,42 +93,62 @@ proc add_pad_ahead {buffer cell} {
     return [list $parent $net]
 }
 
+# {buffer excess} of each SRAM clock buffer: how many ps its pin comes after
+# the lead that is aimed at, less the guard given
+proc sram_excess {corner guard} {
+    set block [ord::get_db_block]
+    set aim [expr {[lindex [flop_arrivals core_clk $corner] 1] - $::env(SRAM_CLOCK_LEAD) - $guard}]
+    set excess {}
+    foreach inst [$block getInsts] {
+        if {[string match sram_clkbuf_* [$inst getName]]} {
+            set pin [lindex [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]] \
+                -filter "direction == input"] 0]
+            dict set excess $inst [expr {[clock_arrival $pin $corner] - $aim}]
+        }
+    }
+    return $excess
+}
+
 set sram_corner $::env(SRAM_CLOCK_CORNER)
-set sram_aim [expr {[lindex [flop_arrivals core_clk $sram_corner] 1] - $::env(SRAM_CLOCK_LEAD)}]
-set excess {}
-foreach inst [$block getInsts] {
-    if {[string match sram_clkbuf_* [$inst getName]]} {
-        set pin [lindex [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]] \
-            -filter "direction == input"] 0]
-        dict set excess $inst [expr {[clock_arrival $pin $sram_corner] - $sram_aim}]
+set sram_guard $::env(SRAM_TRIM_GUARD)
+set ::sram_pad_index 0
+for {set round 1} {1} {incr round} {
+    set short [sram_excess $sram_corner 0.0]
+    set latest_short [tcl::mathfunc::max {*}[dict values $short]]
+    puts [format "SRAM clock round %d: leads short of %s ps by %s ps at %s" $round \
+        $::env(SRAM_CLOCK_LEAD) [lmap value [dict values $short] { format %.1f $value }] $sram_corner]
+    if {$latest_short <= 0.0} {
+        break
     }
-}
-set latest [tcl::mathfunc::max {*}[dict values $excess]]
-set removed {}
-set taken 0.0
-foreach pad [pads_ahead [[$block findInst clk_sram_feed] findITerm A]] {
-    set delay [pad_delay $pad $sram_corner]
-    if {$taken < $latest} {
-        lappend removed $pad
-        set taken [expr {$taken + $delay}]
+    if {$round > $::env(SRAM_TRIM_ROUNDS)} {
+        puts [format "SRAM clock: still %.1f ps short after %d rounds" $latest_short $::env(SRAM_TRIM_ROUNDS)]
+        break
     }
-}
-set pad_step [expr {[llength $removed] > 0 ? $taken / [llength $removed] : 0.0}]
-puts [format "SRAM clock: aim %.1f ps at %s, late by %s ps, %d feed pads out (%.1f ps)" \
-    $sram_aim $sram_corner [lmap value [dict values $excess] { format %.1f $value }] \
-    [llength $removed] $taken]
-set added {}
-if {$pad_step > 0} {
+    set excess [sram_excess $sram_corner $sram_guard]
+    set latest [tcl::mathfunc::max {*}[dict values $excess]]
+    set removed {}
+    set taken 0.0
+    foreach pad [pads_ahead [[$block findInst clk_sram_feed] findITerm A]] {
+        set delay [pad_delay $pad $sram_corner]
+        if {$taken < $latest} {
+            lappend removed $pad
+            set taken [expr {$taken + $delay}]
+        }
+    }
+    if {[llength $removed] == 0} {
+        puts "SRAM clock: no feed pad left to take out"
+        break
+    }
+    set pad_step [expr {$taken / [llength $removed]}]
+    puts [format "SRAM clock round %d: %d feed pads out (%.1f ps)" $round [llength $removed] $taken]
+    set added {}
     dict for {buffer late} $excess {
         set count [expr {min(int(($taken - $late) / $pad_step), $::env(CLOCK_PAD_LIMIT))}]
         for {set step 0} {$step < $count} {incr step} {
             lappend added $buffer
         }
-        puts [format "SRAM clock: %s %d pads in front" [$buffer getName] $count]
+        puts [format "SRAM clock round %d: %s %d pads in front" $round [$buffer getName] $count]
     }
-}
-if {[llength $removed] + [llength $added] > 0} {
-    set ::sram_pad_index 0
     set touched {}
     global_route -start_incremental
     foreach pad $removed {
@@ -145,7 +169,7 @@ if {[llength $removed] + [llength $added] > 0} {
     global_route -end_incremental
     detailed_route {*}$::all_args
     read_routed_wires $spef
-    report_clock_top $::env(REPORTS_DIR)/5_2_route_sram_clock.txt $::env(CORNERS)
 }
+report_clock_top $::env(REPORTS_DIR)/5_2_route_sram_clock.txt $::env(CORNERS)
 
 source [file join [file dirname $::env(POST_DETAIL_ROUTE_TCL)] route_hold.tcl]

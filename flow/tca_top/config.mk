@@ -119,9 +119,13 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_CLK_ROUTING_LAYER = M4
 
 # SRAM CLOCK LEAD AND HOLD AFTER ROUTING
-# On the extracted wires, the SRAM feed is trimmed to SRAM_CLOCK_LEAD and the
-# ends under ROUTED_HOLD_MARGIN get hold buffers.
+# On the extracted wires, the SRAM feed is trimmed to SRAM_CLOCK_LEAD with a
+# guard of SRAM_TRIM_GUARD ps, measured again after each reroute for at most
+# SRAM_TRIM_ROUNDS rounds, and the ends under ROUTED_HOLD_MARGIN get hold
+# buffers.
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_hold_top.tcl
+export SRAM_TRIM_GUARD = 2
+export SRAM_TRIM_ROUNDS = 3
 export ROUTED_HOLD_MARGIN = 10
 # Ohm a cut, from the platform's RC settings for the estimates.
 export VIA_RESISTANCE = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
