@@ -15,7 +15,7 @@ tca_head,timed_endpoints,13012
 tca_head,wire_length_um,125597
 tca_top,bench_lanes,16
 tca_top,bench_tile_cycles,8863
-tca_top,cell_area_um2,2129.8
+tca_top,cell_area_um2,2129.88
 tca_top,core_area_um2,76237.4
 tca_top,die_area_um2,76237.4
 tca_top,excepted_endpoints,418
@@ -23,9 +23,9 @@ tca_top,exceptions,16
 tca_top,hold_slack_ns,0.010047
 tca_top,max_delays_ns,6.6664
 tca_top,period_ns,0.8888
-tca_top,power_mw,244.453
+tca_top,power_mw,244.454
 tca_top,setup_slack_ns,0.066538
 tca_top,synth_cells,9789
 tca_top,tile_cycles_at_16_lanes,8863
 tca_top,timed_endpoints,16680
-tca_top,wire_length_um,232284
+tca_top,wire_length_um,232289

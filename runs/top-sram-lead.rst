@@ -151,3 +151,97 @@ Not checked
   top-route-21 landed 49.3 to 59.2 ps against the aim of at least 50, one
   SRAM 0.7 ps short; the same layout read with sign-off's extraction of
   record-1.2 gives 51.5 to 61.3 ps at FF and 72.0 to 90.4 ps at SS.
+
+Trim measured after the reroute
+-------------------------------
+
+Release 1.4 left ``u_norm_k`` 0.4 ps short of the 50 ps lead at FF on the
+flow's extraction. Its trim took one feed pad out, read as 9.9 ps on the
+extracted wires before the reroute, for a latest excess of 9.2 ps; once the
+feed was routed again, the pad gave back 8.8 ps (route log of
+release-1.4)::
+
+    SRAM clock: aim 231.0 ps at fast, late by 8.9 8.2 4.9 6.1 9.2 8.7 ps, 1 feed pads out (9.9 ps)
+
+A pad's delay read before the reroute is therefore an estimate of its gain
+to about a picosecond. ``flow/route_hold_top.tcl`` now aims the trim
+``SRAM_TRIM_GUARD`` (2 ps) past the lead, extracts the layout again after
+each reroute, measures every SRAM again, and repeats the trim while one is
+still short of ``SRAM_CLOCK_LEAD``, for at most ``SRAM_TRIM_ROUNDS`` (3)
+rounds. Run top-sram-4 built the top at ``b0e9b38`` on the head of release
+1.4 and needed one round::
+
+    SRAM clock round 1: leads short of 50 ps by 8.9 8.2 4.9 6.1 9.2 8.7 ps at fast
+    SRAM clock round 1: 2 feed pads out (19.8 ps)
+    SRAM clock round 1: sram_clkbuf_2 1 pads in front
+    SRAM clock round 1: sram_clkbuf_3 1 pads in front
+    SRAM clock round 2: leads short of 50 ps by -10.3 -10.9 -3.4 -2.4 -10.0 -10.5 ps at fast
+
+The other four SRAMs took no pad in front, since they led by less than a
+whole pad past the guard. Against release 1.4, which had taken one feed
+pad out, the top has one cell more (13,581 placed cells in sign-off's
+count): a second feed pad out and two pads in front.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - top-sram-4
+   * - SRAM clock lead on the flops' mean, FF (ps; final report)
+     - 49.6 to 53.8
+     - 52.4 to 60.9
+   * - SRAM clock lead on the flops' mean, SS (ps; final report)
+     - 70.5 to 74.8
+     - 73.0 to 90.2
+   * - Setup / hold, sign-off (ps)
+     - +66.5 / +10.0
+     - +66.5 / +10.0
+   * - Skew SS (sign-off), clock slew TT, port skew (ps)
+     - 37.5, 42.0, 21.1
+     - 37.5, 42.0, 21.1
+   * - Hold buffers on the SRAMs' inputs; added after routing
+     - 15; 43
+     - 15; 43
+
+Sign-off figures come from ``signoff run --only slack,clocks,electrical``
+on top-sram-4 (3 of 3 checks passed). The SRAM paths were also timed with
+OpenROAD's ``report_checks`` on sign-off's layout and extraction of both
+runs, with the functional constraints and no OCV derate, so these slacks
+compare the two runs and are not sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst SRAM path (ps)
+     - Release 1.4
+     - top-sram-4
+   * - Hold into an SRAM input, FF (``u_norm_q`` ``wd_in[15]``)
+     - +19.4
+     - +30.6
+   * - Setup into an SRAM input, SS
+     - +142.4
+     - +125.1
+   * - Hold from an SRAM output, SS / FF
+     - +47.3 / +107.7
+     - +30.0 / +97.9
+   * - Setup from an SRAM output, SS
+     - +480.0
+     - +500.0
+
+The trim gives the SRAM inputs 11 ps more hold at FF and costs the paths
+from the SRAM outputs 10 to 17 ps of hold, which keep 30 ps or more.
+
+The head's SRAMs
+----------------
+
+The head hangs each SRAM's buffer on the upper tree net that comes nearest
+the 50 ps lead on the placement estimate, and has no trim. On the routed
+head of release 1.4 all six buffers hang on the first net below the root
+buffer, and the final report gives leads of 37.5 to 53.6 ps at FF: the
+attention stores 37.5 to 47.3 ps, ``u_bank_q`` 42.1 ps, ``u_bank_k`` and
+``u_bank_v`` 53.6 and 51.1 ps. The only upper net nearer the root is the
+root buffer's own, which the choice tried as well. None of the head's 1,205 hold buffers stands on an SRAM
+input (count by the sinks of each chain of hold buffers on the routed
+head), and sign-off's hold on the head passes with +14.1 ps, so the
+shorter lead costs nothing there. The head was left as it is.
