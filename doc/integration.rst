@@ -103,10 +103,10 @@ BUFx2_ASAP7_75t_L and loaded with 4 fF.
 
 In shift every port has 3.0 ns in and out against its own clock.
 
-The Liberty views are timed with the level's own clock tree. Release 1.4 is
-commit ``9d8a9c6``, release 1.3 commit ``aad6c29``, release 1.2 commit
-``627a2fd``, release 1.1 commit ``28cdea2`` and release 1.0 commit
-``0a9f603``. From release 1.4 the views are timed on the routed level
+The Liberty views are timed with the level's own clock tree. Release 1.5 is
+commit ``be84314``, release 1.4 commit ``9d8a9c6``, release 1.3 commit
+``aad6c29``, release 1.2 commit ``627a2fd``, release 1.1 commit
+``28cdea2`` and release 1.0 commit ``0a9f603``. From release 1.4 the views are timed on the routed level
 extracted as sign-off extracts it, and earlier ones on the router's own
 extraction. The clock insertion that the views give from the clock pin to
 the registers, at the smallest input slew, is:
@@ -120,7 +120,7 @@ the registers, at the smallest input slew, is:
      - TT (ps)
      - FF (ps)
    * - tca_top, core_clk
-     - 1.4
+     - 1.4 and 1.5
      - 347 to 490
      - 263 to 376
      - 211 to 312
@@ -140,7 +140,7 @@ the registers, at the smallest input slew, is:
      - 296 to 447
      - 241 to 366
    * - tca_top, hclk
-     - 1.4
+     - 1.4 and 1.5
      - 91 to 101
      - 67 to 75
      - 53 to 60
@@ -160,7 +160,7 @@ the registers, at the smallest input slew, is:
      - 48 to 57
      - 38 to 46
    * - tca_head, core_clk
-     - 1.4
+     - 1.4 and 1.5
      - 126 to 246
      - 96 to 183
      - 79 to 147
@@ -171,8 +171,8 @@ the registers, at the smallest input slew, is:
      - 80 to 153
 
 The chip's tree must bring core_clk and hclk to the block's pins with the
-latency that its own port registers expect from these figures. In release
-1.4 the top's registers of core_clk arrive at 478 ps on average at SS, 353
+latency that its own port registers expect from these figures. In releases
+1.4 and 1.5 the top's registers of core_clk arrive at 478 ps on average at SS, 353
 at TT and 281 at FF, within 29 ps of each other at SS and 38 ps at FF
 (releases 1.2 and 1.3: 491, 363 and 289 ps, within 40, 33 and 36 ps;
 release 1.1: 498, 369 and 294 ps, within 36, 39 and 49 ps); hclk's
@@ -181,17 +181,23 @@ registers arrive within 5 ps.
 Inside the top, the clock pins of the six SRAMs hang on a feed of their
 own, aimed 50 ps ahead of the mean of the flip-flops at the fast corner, to
 cover the SRAMs' input hold. The feed is set on the placement estimate and
-trimmed to that lead on the routed wires, extracted with the platform's via
-resistance as sign-off extracts them, since its route must go around the
-stores. On the routed release 1.4 top the lead is 49.6 to 53.8 ps at FF and
-70.5 to 74.8 ps at SS, and 15 hold buffers stand on SRAM inputs. The trim
-took out one feed pad, read as 9.9 ps, for an excess of 9.2 ps, and the
-routed feed gave back 8.8 ps, so ``u_norm_k`` stays 0.4 ps short of the
-aim; sign-off's hold on the SRAM inputs passed. Release 1.3 had 50.6 to
+trimmed to at least that lead, with 2 ps to spare, on the routed wires,
+extracted with the platform's via resistance as sign-off extracts them,
+since its route must go around the stores; each reroute of the trim is
+extracted and measured again. On the routed release 1.5 top the lead is
+52.4 to 60.9 ps at FF and 73.0 to 90.2 ps at SS, and 15 hold buffers stand
+on SRAM inputs. Release 1.4 had 49.6 to 53.8 ps and 70.5 to 74.8 ps, with
+``u_norm_k`` 0.4 ps short, since its single trim counted a feed pad as
+9.9 ps that gave back 8.8 ps once routed. Release 1.3 had 50.6 to
 56.8 ps and 71.3 to 83.5 ps with 25 such buffers, release 1.2 51.5 to 61.3
 ps and 72.0 to 90.4 ps, release 1.1 31 to 37 ps and 44 to 55 ps with 90
 such buffers, and release 1.0 48.6 to 54.4 ps and 92 to 95 ps. The SRAMs
 are no sinks of the port budgets.
+
+Inside each head, the SRAM clock buffers hang on the upper tree net that
+comes nearest the same 50 ps lead on the placement estimate, without a
+trim. On the routed head the leads are 37.5 to 53.6 ps at FF; no hold
+buffer stands on a head SRAM input, and the head's sign-off hold passed.
 
 Streams
 -------
@@ -281,7 +287,7 @@ Power
 -----
 
 Power at the typical corner (TT, 0.7 V, 25 C) on the release layouts, from
-``make check-power`` in runs release-1.4, release-1.3, release-1.2,
+``make check-power`` in runs release-1.5, release-1.4, release-1.3, release-1.2,
 release-1.1 and release-1.0 (method and limits
 in the run record Typical power beside the power virus):
 
@@ -291,19 +297,19 @@ in the run record Typical power beside the power virus):
    * - Part
      - Typical workload (mW)
      - Power virus (mW)
-   * - each head, release 1.4
+   * - each head, releases 1.4 and 1.5
      - 34.95 to 35.13
      - 36.44 to 36.45
    * - each head, releases 1.0 to 1.3
      - 35.03 to 35.22
      - 36.55
-   * - four heads, release 1.4
+   * - four heads, releases 1.4 and 1.5
      - 140.17
      - 145.80
    * - four heads, releases 1.0 to 1.3
      - 140.52
      - 146.20
-   * - top's own cells and SRAMs, release 1.4
+   * - top's own cells and SRAMs, releases 1.4 and 1.5
      - 27.12
      - 27.47
    * - top's own cells and SRAMs, release 1.3
@@ -318,7 +324,7 @@ in the run record Typical power beside the power virus):
    * - top's own cells and SRAMs, release 1.0
      - 27.88
      - 28.51
-   * - whole block, release 1.4
+   * - whole block, releases 1.4 and 1.5
      - 167.29
      - 173.27
    * - whole block, release 1.3
@@ -339,7 +345,7 @@ the top), since their views charge a fixed energy on every clock edge. The
 activity comes from zero-delay simulation, so glitches are not counted.
 Sign-off's power check, which charges the SRAMs the specification's IR
 figures on top of their Liberty power, gives 244.5 mW for the block under
-the virus in release 1.4 (244.9 mW in releases 1.2 and 1.3, 245.3 mW in
+the virus in releases 1.4 and 1.5 (244.9 mW in releases 1.2 and 1.3, 245.3 mW in
 release 1.1, 245.9 mW in release 1.0), and the drop figures
 above rest on that.
 
@@ -387,10 +393,10 @@ Estimates and limits of the checks
   power for the drop is the specification's figure or their Liberty's,
   also an estimate.
 - Sign-off's DRC reads a sample of windows in each run, 157 of the top's
-  784 and 36 of the head's 143. On the layouts of release 1.4 the release
-  run and a second draw of each level (seed 2) passed, so at most 314 of
-  the top's windows and 72 of the head's were checked, and the rest were
-  not.
+  784 and 36 of the head's 143. On the top's layout of release 1.5 and the
+  head's of releases 1.4 and 1.5, the release run and a second draw of each
+  level (seed 2) passed, so at most 314 of the top's windows and 72 of the
+  head's were checked, and the rest were not.
 - The SRAMs have no layout, so LVS traces the metal to their LEF pins and
   does not check inside them, and the head is traced to its pins at the
   top.

@@ -382,7 +382,10 @@ allows. Releases 1.1 (commit ``28cdea2``), 1.2 (commit ``627a2fd``) and
 1.3 (commit ``aad6c29``) changed the top's clock tree and repair settings,
 not its logic or the head. Release 1.4 (commit ``9d8a9c6``) stitched the
 head's scan chains within its clock gates and changed the hold repair of
-both levels, not their logic. Release 1.0 is commit ``0a9f603``:
+both levels, not their logic. Release 1.5 (commit ``be84314``) measures
+the top's SRAM clock trim again after each reroute, which takes one more
+feed pad out and puts two in front of SRAM buffers. Release 1.0 is commit
+``0a9f603``:
 
 .. list-table::
    :header-rows: 1
@@ -395,6 +398,7 @@ both levels, not their logic. Release 1.0 is commit ``0a9f603``:
      - Placed, release 1.2
      - Placed, release 1.3
      - Placed, release 1.4
+     - Placed, release 1.5
    * - tca_head
      - about 22,000
      - 10,460
@@ -402,6 +406,7 @@ both levels, not their logic. Release 1.0 is commit ``0a9f603``:
      - 12,867
      - 12,867
      - 12,867
+     - 12,487
      - 12,487
    * - tca_top, own cells
      - about 16,000
@@ -411,6 +416,7 @@ both levels, not their logic. Release 1.0 is commit ``0a9f603``:
      - 14,665
      - 14,645
      - 13,580
+     - 13,581
    * - Block (four heads and the top)
      - about 104,000
      -
@@ -419,6 +425,7 @@ both levels, not their logic. Release 1.0 is commit ``0a9f603``:
      - 66,133
      - 66,113
      - 63,528
+     - 63,529
 
 The head's outline is set by its six SRAMs, not by its logic. The three
 banks and three attention stores take 4,519.9 um2, 68% of the routed
@@ -434,8 +441,12 @@ release-1.4). Of its hold buffers, 345 stand on links into a scan input and
 460 between the input stream's pins and the west-edge registers. Release
 1.3 had 14,645 cells with 2,096 hold buffers, release 1.2 14,665 cells with
 2,112, release 1.1 15,559 cells with 3,029, and release 1.0 26,308 cells,
-9,367 of them hold buffers and 5,097 slew and wire-length buffers. The head
-of release 1.4 has 1,205 hold buffers against 1,647. The causes and the
+9,367 of them hold buffers and 5,097 slew and wire-length buffers. Release
+1.5 differs from release 1.4 by one clock cell, 13,581 cells in all: its
+SRAM clock trim takes a second pad out of the SRAM feed and puts a pad in
+front of two SRAM clock buffers (the routed tops' component lists
+compared). The head of release 1.4 has 1,205 hold buffers against 1,647,
+and release 1.5 keeps that head. The causes and the
 changes are in the run records of the top's buffers, clock tree, SRAM clock
 lead and extraction, and of the head's chains by clock gate.
 
@@ -481,6 +492,6 @@ release 1.1, against 555 ps for the stock tree of release 1.0), so that
 every port path between the top and a head starts and ends on the same
 clock time and shares the trunk as common path. The six top SRAMs hang on a
 feed of their own from the root, set 50 ps ahead of the flops' mean at FF
-on the placement estimate and trimmed to that lead again on the routed
-wires, extracted with the platform's via resistance as sign-off extracts
-them.
+on the placement estimate and trimmed to at least that lead again on the
+routed wires, extracted with the platform's via resistance as sign-off
+extracts them, and measured again after each reroute of the trim.

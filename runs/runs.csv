@@ -135,3 +135,4 @@ release-1.4,both,sign-off,66.5,,10.0,,0,76237.4,51.9,13580,release-1.4.rst
 top-repair-1,tca_top,routing,46.5,,8.1,,,76237.4,,13511,release-1.4.rst
 top-sram-4,tca_top,sign-off,66.5,,10.0,,,76237.4,,13581,top-sram-lead.rst
 record-1.5,both,sign-off,66.5,,10.0,,0,76237.4,51.9,13581,top-sram-lead.rst
+release-1.5,both,sign-off,66.5,,10.0,,0,76237.4,51.9,13581,release-1.5.rst
