@@ -334,8 +334,8 @@ read-only registers are ignored. Bits not named in the table read 0.
    * - 0x000
      - ID
      - RO
-     - 0x7CA0_01nn
-     - [7:0] LANES, [15:8] version 1, [31:16] 0x7CA0
+     - 0x7CA0_02nn
+     - [7:0] LANES, [15:8] version, [31:16] 0x7CA0
    * - 0x004
      - CTRL
      - RW
@@ -372,6 +372,20 @@ read-only registers are ignored. Bits not named in the table read 0.
      - 0
      - [15:0] input beats dropped
 
-The three counters wrap at 2^16. A write that clears a counter in the same
-hclk cycle as an increment leaves the counter at the increment (the clear
-is applied first).
+The version field is 2 from release 1.6 and was 1 up to release 1.5. It
+tells software how ORDER_ERRORS and DROPPED behave at the top of their
+range.
+
+The core delivers its counts to the registers in updates, each of which
+adds a step of 0 to 255 to every counter. TILES wraps at 2^16, since it is
+a free-running count that software differences between two reads. With
+version 2, ORDER_ERRORS and DROPPED saturate: an update whose sum would
+pass 0xFFFF leaves 0xFFFF, whatever its step, and the counter then holds
+0xFFFF until it is cleared. An error counter that wrapped would read small
+again after 65,536 errors, so that software polling it could take a source
+that keeps failing for a healthy one. With version 1 all three counters
+wrap at 2^16.
+
+A write that clears a counter in the same hclk cycle as an update leaves
+the counter at the update's step, because the clear is applied first. A
+read in the cycle right behind such a write already returns that value.
