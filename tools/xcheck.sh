@@ -2,7 +2,7 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-out=build/checks/xcheck
+out=${XCHECK_OUT:-build/checks/xcheck}
 mkdir -p "$out"
 log=$out/xcheck.log
 rm -f "$log"
