@@ -140,6 +140,7 @@ tca_top_SUPPLY_LAYER := M9
 views-top: build/tca_top/stamps/views.done
 
 include tools/flow.mk
+include tools/eco.mk
 
 # CHECKS
 # The project's own checks of a placed level. Each log keeps every message,
@@ -210,8 +211,9 @@ FLAT_CORNERS := SS FF
 SS_FLAT_LIBS = $(slow_CELL_LIBS)
 FF_FLAT_LIBS = $(fast_CELL_LIBS)
 
+FLAT_BUILD ?= build
 flat_session = mkdir -p $(5); \
-  ( FLAT_BUILD=build FLAT_TOP=$(1) FLAT_BLOCK="$(2)" FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_REPORT_DIR=$(5) \
+  ( FLAT_BUILD=$(FLAT_BUILD) FLAT_TOP=$(1) FLAT_BLOCK="$(2)" FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_REPORT_DIR=$(5) \
     FLAT_SDC="$(or $(6),constraints/$(1)_$(3).sdc)" \
     FLAT_LIBS="$($(4)_FLAT_LIBS) $(call macro_libs,$(1)) $(if $(2),$(call macro_libs,$(2)))" \
     sta -no_splash -exit checks/flat_timing.tcl > $(5).log 2>&1; echo $$? > $(5).status ) &
@@ -222,10 +224,11 @@ flat_verdict = status=0; \
     [ "$$(cat $(1)/$$run.status)" = 0 ] || status=1; \
   done
 flat_runs = $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(m)_$(c)))
-flat_check = rm -rf build/checks/flat/$(1); \
-  $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(call flat_session,$(1),$(2),$(m),$(c),build/checks/flat/$(1)/$(m)_$(c)))) \
+FLAT_DIR ?= build/checks/flat
+flat_check = rm -rf $(FLAT_DIR)/$(1); \
+  $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(call flat_session,$(1),$(2),$(m),$(c),$(FLAT_DIR)/$(1)/$(m)_$(c)))) \
   wait; \
-  $(call flat_verdict,build/checks/flat/$(1),$(flat_runs)); \
+  $(call flat_verdict,$(FLAT_DIR)/$(1),$(flat_runs)); \
   exit $$status
 
 .PHONY: check-flat check-flat-head check-flat-selftest
@@ -258,9 +261,11 @@ check-flat-selftest:
 # cell models written from the Liberty functions, and every net counts its
 # own toggles. Each level's power is then taken at the typical corner under the
 # typical workload and under the power virus.
-POWER_DIR := build/checks/power
+POWER_DIR ?= build/checks/power
+POWER_BUILD ?= build
+POWER_BENCH ?= tb/tca_tb.sv
 POWER_TESTS := workload virus
-POWER_NETLISTS := build/tca_top/results/6_final.v build/tca_head/results/6_final.v
+POWER_NETLISTS ?= $(POWER_BUILD)/tca_top/results/6_final.v $(POWER_BUILD)/tca_head/results/6_final.v
 POWER_MODELS := models/fakeram_256x128.sv models/fakeregfile_32x46.sv models/fakeram7_256x32.sv models/fakeram7_64x28.sv
 POWER_HEAD_SCOPES := tca_tb.dut.u_head0 tca_tb.dut.u_head1 tca_tb.dut.u_head2 tca_tb.dut.u_head3
 
@@ -268,12 +273,12 @@ $(POWER_DIR)/cells.v: $(POWER_NETLISTS) checks/cell_models.py
 	@mkdir -p $(@D)
 	python3 checks/cell_models.py $(addprefix --netlist ,$(POWER_NETLISTS)) $(addprefix --liberty ,$(typical_CELL_LIBS)) $@
 
-$(POWER_DIR)/%.v: build/%/results/6_final.v checks/toggle_probe.py
+$(POWER_DIR)/%.v: $(POWER_BUILD)/%/results/6_final.v checks/toggle_probe.py
 	@mkdir -p $(@D)
 	cp $< $(POWER_DIR)/$*.simulated.v
 	python3 checks/toggle_probe.py $(POWER_DIR)/$*.simulated.v $* $@ $(POWER_DIR)/$*.nets
 
-$(POWER_DIR)/obj/bench: $(POWER_DIR)/cells.v $(POWER_DIR)/tca_head.v $(POWER_DIR)/tca_top.v $(POWER_MODELS) tb/tca_tb.sv
+$(POWER_DIR)/obj/bench: $(POWER_DIR)/cells.v $(POWER_DIR)/tca_head.v $(POWER_DIR)/tca_top.v $(POWER_MODELS) $(POWER_BENCH)
 	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
 	  --cc --main --exe --build -j 4 -CFLAGS -O1 --prefix Vbench --top-module tca_tb -o bench --Mdir $(@D) $^ \
@@ -283,7 +288,7 @@ $(POWER_DIR)/%.log: $(POWER_DIR)/obj/bench
 	$< +verilator+seed+1 +verilator+rand+reset+2 +test=$* > $@.part 2>&1
 	mv $@.part $@
 
-power_session = POWER_LEVEL=$(1) POWER_BUILD=build POWER_REPORT_DIR=$(POWER_DIR)/$(1) \
+power_session = POWER_LEVEL=$(1) POWER_BUILD=$(POWER_BUILD) POWER_REPORT_DIR=$(POWER_DIR)/$(1) \
   POWER_NETS=$(POWER_DIR)/$(1).nets POWER_SIMULATED=$(POWER_DIR)/$(1).simulated.v \
   POWER_SDC=constraints/$(1)_func.sdc POWER_SCOPES="$(2)" POWER_LIBS="$(typical_CELL_LIBS) $(call macro_libs,$(1))" \
   POWER_LOGS="$(foreach t,$(POWER_TESTS),$(t) $(POWER_DIR)/$(t).log)" \
@@ -307,10 +312,10 @@ check-power:
 # Steps that read the placed head run only when its placement passed, since
 # the build folder may still hold an older one.
 CI_THREADS ?= 8
-CI_STEPS := ci-model ci-bench-head ci-bench-top check-x check-latency place-head
+CI_STEPS := ci-model ci-bench-head ci-bench-top ci-bench-eco ci-unit-eco check-x check-latency place-head
 CI_PLACED_STEPS := check-flow-gate check-equivalence-head ci-early-head ci-early-top check-floorplan-head check-floorplan-selftest
 
-.PHONY: ci ci-model ci-bench-head ci-bench-top ci-early-head ci-early-top
+.PHONY: ci ci-model ci-bench-head ci-bench-top ci-bench-eco ci-unit-eco ci-early-head ci-early-top
 
 ci-model:
 	python3 -m pytest -q tests/
@@ -320,6 +325,13 @@ ci-bench-head:
 
 ci-bench-top:
 	signoff run signoff/tca_top.toml -j $(CI_THREADS) --only lock,design,bench,mutants,coverage --out build/ci/tca_top-bench
+
+# The ECO's testbench on the patched RTL, and the register file's unit bench
+ci-bench-eco: build/eco/stamps/src.done
+	signoff run signoff/tca_top_eco.toml -j $(CI_THREADS) --only lock,design,bench,mutants,coverage --out build/ci/tca_top_eco-bench
+
+ci-unit-eco: build/eco/stamps/src.done
+	build/eco/src/tests/unit/regs/run.sh
 
 ci-early-head: build/tca_head/stamps/place.done
 	signoff run signoff/tca_head.toml -j $(CI_THREADS) --early build/tca_head/results/3_place.def --out build/ci/tca_head-early
@@ -401,27 +413,74 @@ check-floorplan-final-top:
 	@$(call require,build/tca_top/results/6_final.def build/tca_head/views/tca_head.lef)
 	@$(call show_check,$(call floorplan_check,tca_top,build/tca_top/results/6_final.def),build/checks/floorplan_final_tca_top.log)
 
+# CHECKS OF THE ECO
+# The shipping top is the ECO's, so the own checks of the routed top run on
+# its layout as well, with the patched RTL and testbench. The flat and power
+# checks read each level from a tree in which the top is the ECO's.
+ECO_FLAT := build/eco/flat
+ECO_OWN_RTL = $(addprefix build/eco/src/,$(OWN_RTL))
+
+$(ECO_FLAT)/tree.done: build/eco/stamps/layout.done
+	rm -rf $(ECO_FLAT)
+	mkdir -p $(ECO_FLAT)/tca_top $(ECO_FLAT)/tca_head
+	ln -s $(call abs,build/eco/results) $(ECO_FLAT)/tca_top/results
+	ln -s $(call abs,build/tca_head/results) $(ECO_FLAT)/tca_head/results
+	touch $@
+
+.PHONY: check-scan-eco check-x-eco check-vt-eco check-floorplan-final-eco check-flat-eco check-power-eco
+
+check-scan-eco:
+	@$(call require,build/eco/results/6_final.v build/tca_head/results/6_final.v)
+	@python3 checks/scan_shift.py --level tca_top --netlist build/eco/results/6_final.v \
+	  --block tca_head=build/tca_head/results/6_final.v \
+	  $(addprefix --lib ,$(SLOW_CELL_LIBS)) $(addprefix --model ,$(SCAN_MODELS)) --clock core_clk --clock hclk \
+	  --out build/checks/scan/tca_top_eco --simulate tools/simulate.sh
+
+check-x-eco: build/eco/stamps/src.done
+	@XCHECK_RTL="$(ECO_OWN_RTL)" XCHECK_OUT=build/checks/xcheck_eco tools/xcheck.sh
+
+check-vt-eco:
+	@python3 checks/vt_share.py --limit-pct $(SLVT_LIMIT_PCT) \
+	  $(addprefix --lef ,$(call check_lefs,tca_top) $(foreach m,$(tca_head_MACROS),$(KIT)/lef/$(m).lef)) \
+	  build/tca_head/results/6_final.def build/eco/results/6_final.def
+
+check-floorplan-final-eco:
+	@mkdir -p build/checks
+	@$(call require,build/eco/results/6_final.def build/tca_head/views/tca_head.lef)
+	@$(call show_check,$(call floorplan_check,tca_top,build/eco/results/6_final.def),build/checks/floorplan_final_tca_top_eco.log)
+
+check-flat-eco: $(ECO_FLAT)/tree.done
+	@$(MAKE) --no-print-directory check-flat FLAT_BUILD=$(ECO_FLAT) FLAT_DIR=build/checks/flat_eco
+
+check-power-eco: $(ECO_FLAT)/tree.done build/eco/stamps/src.done
+	@$(MAKE) --no-print-directory check-power POWER_DIR=build/checks/power_eco POWER_BUILD=$(ECO_FLAT) \
+	  POWER_BENCH=build/eco/src/tb/tca_tb.sv
+
 # SIGNOFF
 # Every level is rebuilt from the sources to GDS, signed off level by level,
 # and then held to the project's own checks, and the hand-off views are
 # gathered. Each step keeps its whole output in build/signoff/logs and shows
 # one line.
-SIGNOFF_BUILD := gds-head views-head gds-top views-top
-SIGNOFF_RUNS := signoff-head signoff-top
-SIGNOFF_CHECKS := check-scan check-x check-vt check-latency check-floorplan-final check-flat check-power
+SIGNOFF_BUILD := gds-head views-head gds-top views-top eco-gds eco-views
+SIGNOFF_RUNS := signoff-head signoff-top signoff-eco
+SIGNOFF_CHECKS := check-scan check-x check-vt check-latency check-floorplan-final check-flat check-power \
+  check-equivalence-eco check-scan-eco check-x-eco check-vt-eco check-floorplan-final-eco check-flat-eco check-power-eco
 SIGNOFF_HANDOFF := handoff
 
 # The release bars: nothing may stand open. A run that moves the main figures
 # adds --record, and runs/signoff.csv is then committed from it.
 SIGNOFF_FLAGS ?= --release
 
-.PHONY: signoff signoff-head signoff-top
+.PHONY: signoff signoff-head signoff-top signoff-eco
 
 signoff-head:
 	signoff run signoff/tca_head.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/tca_head
 
 signoff-top:
 	signoff run signoff/tca_top.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/tca_top
+
+signoff-eco:
+	signoff run signoff/tca_top_eco.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/tca_top_eco
 
 signoff:
 	@mkdir -p build/signoff/logs
@@ -446,7 +505,15 @@ HANDOFF := build/handoff
 
 .PHONY: handoff ir-maps
 
-ir-maps: doc/images/tca_head_ir.png doc/images/tca_top_ir.png
+ir-maps: doc/images/tca_head_ir.png doc/images/tca_top_ir.png doc/images/tca_top_eco_ir.png
+
+build/signoff/tca_top_eco_outlines.csv: build/eco/stamps/layout.done build/tca_head/stamps/views.done
+	python3 flow/macro_outlines.py --def build/eco/results/6_final.def \
+	  $(foreach m,$(tca_top_MACROS),--lef $(KIT)/lef/$(m).lef) --lef build/tca_head/views/tca_head.lef --output $@
+
+doc/images/tca_top_eco_ir.png: build/signoff/tca_top_eco/ir/VDD.voltage.csv build/signoff/tca_top_eco/ir/VSS.voltage.csv build/signoff/tca_top_eco_outlines.csv
+	python3 flow/ir_map.py --vdd build/signoff/tca_top_eco/ir/VDD.voltage.csv --vss build/signoff/tca_top_eco/ir/VSS.voltage.csv \
+	  --macros build/signoff/tca_top_eco_outlines.csv --supply 0.7 --limit-pct 2.04 --output $@
 
 build/signoff/tca_head_outlines.csv: build/tca_head/stamps/final.done
 	python3 flow/macro_outlines.py --def build/tca_head/results/6_final.def \
@@ -464,13 +531,20 @@ doc/images/tca_top_ir.png: build/signoff/tca_top/ir/VDD.voltage.csv build/signof
 	python3 flow/ir_map.py --vdd build/signoff/tca_top/ir/VDD.voltage.csv --vss build/signoff/tca_top/ir/VSS.voltage.csv \
 	  --macros build/signoff/tca_top_outlines.csv --supply 0.7 --limit-pct 2.04 --output $@
 
-handoff: gds-head views-head gds-top views-top ir-maps
+# The shipping top is the ECO's (build/eco). Release 1.5's top views are
+# still built by views-top.
+HANDOFF_FROM_tca_head := build/tca_head
+HANDOFF_FROM_tca_top := build/eco
+HANDOFF_IR_tca_head := doc/images/tca_head_ir.png
+HANDOFF_IR_tca_top := doc/images/tca_top_eco_ir.png
+
+handoff: gds-head views-head eco-gds eco-views ir-maps
 	@$(foreach level,$(LEVELS),\
 	  mkdir -p $(HANDOFF)/$(level) && \
-	  cp build/$(level)/results/6_final.gds $(HANDOFF)/$(level)/$(level).gds && \
-	  cp build/$(level)/results/6_final.v $(HANDOFF)/$(level)/$(level).v && \
-	  $(foreach c,$(VIEW_CORNERS),cp build/$(level)/results/6_final.spef $(HANDOFF)/$(level)/$(level)_$(c).spef &&) \
-	  cp build/$(level)/views/$(level).lef $(foreach c,$(VIEW_CORNERS),build/$(level)/views/$(level)_$(c).lib) $(HANDOFF)/$(level)/ && \
+	  cp $(HANDOFF_FROM_$(level))/results/6_final.gds $(HANDOFF)/$(level)/$(level).gds && \
+	  cp $(HANDOFF_FROM_$(level))/results/6_final.v $(HANDOFF)/$(level)/$(level).v && \
+	  $(foreach c,$(VIEW_CORNERS),cp $(HANDOFF_FROM_$(level))/results/6_final.spef $(HANDOFF)/$(level)/$(level)_$(c).spef &&) \
+	  cp $(HANDOFF_FROM_$(level))/views/$(level).lef $(foreach c,$(VIEW_CORNERS),$(HANDOFF_FROM_$(level))/views/$(level)_$(c).lib) $(HANDOFF)/$(level)/ && \
 	  cp constraints/$(level)_func.sdc constraints/$(level)_shift.sdc $(HANDOFF)/$(level)/ && \
-	  cp doc/images/$(level)_ir.png $(HANDOFF)/$(level)/$(level)_ir_virus.png &&) true
+	  cp $(HANDOFF_IR_$(level)) $(HANDOFF)/$(level)/$(level)_ir_virus.png &&) true
 	@ls -l $(HANDOFF)/*
