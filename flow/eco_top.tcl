@@ -227,4 +227,5 @@ report_checks -path_delay max -scenes slow -to [get_ports ahb_*] -group_path_cou
 # RESULTS
 write_db $results/6_final.odb
 write_def $results/6_final.def
-write_verilog $results/6_final.v
+# The netlist leaves out the cells with no logic, as the flow's own does.
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $results/6_final.v

@@ -15,9 +15,9 @@ keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
 reason = "a functional ECO on the released routed top, whose ports, cells, clock tree and pins chip integration has taken"
 
 # ECO GOALS
-# The patch's synthesized cones add 268 cells and touch 544 nets (268 new,
-# 228 that gain a load and 48 that leave a register's D input). The router
-# may move a few neighbours as well, which the bound of 600 allows for.
+# The patch's synthesized cones add 268 cells and touch 544 nets (282 new
+# ones, 214 that gain a load and 48 that leave a register's D input). The
+# router may move a few neighbours as well, which the bound of 600 allows for.
 [[goal]]
 figure = "cells_added"
 max = 268
