@@ -149,3 +149,13 @@ check-equivalence-eco-selftest: build/tca_top/stamps/final.done $(ECO)/stamps/sy
 	  status=$$?; tail -n 2 build/eco/logs/equivalence_selftest.log; \
 	  if [ $$status -ne 1 ]; then echo "self-test: the check gave exit $$status on the unpatched top, not a difference"; exit 1; fi; \
 	  echo "self-test: the check finds the unpatched top different from the patched RTL, as it must"
+
+# PICTURES
+# openroad draws the ECO's top, and the box around the patch's cells.
+doc/images/tca_top_eco_route.png doc/images/tca_top_eco_patch.png &: $(ECO)/stamps/layout.done flow/save_image_eco.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(call abs,$(ECO)/results/6_final.def) \
+	  LEF_FILES="$(KIT_LEFS) $(foreach m,$(tca_top_MACROS),$(KIT)/lef/$(m).lef) $(call abs,$(call block_lefs,tca_top))" \
+	  IMAGE_FILE=$(call abs,doc/images/tca_top_eco_route.png) IMAGE_PATCH_FILE=$(call abs,doc/images/tca_top_eco_patch.png) \
+	  IMAGE_CELLS='eco1_*' $(IMAGE_EXE) -exit -no_init $(call abs,flow/save_image_eco.tcl) > $(ECO)/logs/image.log 2>&1
+	grep '^patch box' $(ECO)/logs/image.log
