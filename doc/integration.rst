@@ -103,8 +103,8 @@ BUFx2_ASAP7_75t_L and loaded with 4 fF.
 
 In shift every port has 3.0 ns in and out against its own clock.
 
-The Liberty views are timed with the level's own clock tree. Release 1.5 is
-commit ``be84314``, release 1.4 commit ``9d8a9c6``, release 1.3 commit
+The Liberty views are timed with the level's own clock tree. Release 1.6 is
+ECO 1 on release 1.5, release 1.5 is commit ``be84314``, release 1.4 commit ``9d8a9c6``, release 1.3 commit
 ``aad6c29``, release 1.2 commit ``627a2fd``, release 1.1 commit
 ``28cdea2`` and release 1.0 commit ``0a9f603``. From release 1.4 the views are timed on the routed level
 extracted as sign-off extracts it, and earlier ones on the router's own
@@ -120,7 +120,7 @@ the registers, at the smallest input slew, is:
      - TT (ps)
      - FF (ps)
    * - tca_top, core_clk
-     - 1.4 and 1.5
+     - 1.4 to 1.6
      - 347 to 490
      - 263 to 376
      - 211 to 312
@@ -160,7 +160,7 @@ the registers, at the smallest input slew, is:
      - 48 to 57
      - 38 to 46
    * - tca_head, core_clk
-     - 1.4 and 1.5
+     - 1.4 to 1.6
      - 126 to 246
      - 96 to 183
      - 79 to 147
@@ -172,7 +172,7 @@ the registers, at the smallest input slew, is:
 
 The chip's tree must bring core_clk and hclk to the block's pins with the
 latency that its own port registers expect from these figures. In releases
-1.4 and 1.5 the top's registers of core_clk arrive at 478 ps on average at SS, 353
+1.4 to 1.6 the top's registers of core_clk arrive at 478 ps on average at SS, 353
 at TT and 281 at FF, within 29 ps of each other at SS and 38 ps at FF
 (releases 1.2 and 1.3: 491, 363 and 289 ps, within 40, 33 and 36 ps;
 release 1.1: 498, 369 and 294 ps, within 36, 39 and 49 ps); hclk's
@@ -297,19 +297,19 @@ in the run record Typical power beside the power virus):
    * - Part
      - Typical workload (mW)
      - Power virus (mW)
-   * - each head, releases 1.4 and 1.5
+   * - each head, releases 1.4 to 1.6
      - 34.95 to 35.13
      - 36.44 to 36.45
    * - each head, releases 1.0 to 1.3
      - 35.03 to 35.22
      - 36.55
-   * - four heads, releases 1.4 and 1.5
+   * - four heads, releases 1.4 to 1.6
      - 140.17
      - 145.80
    * - four heads, releases 1.0 to 1.3
      - 140.52
      - 146.20
-   * - top's own cells and SRAMs, releases 1.4 and 1.5
+   * - top's own cells and SRAMs, releases 1.4 to 1.6
      - 27.12
      - 27.47
    * - top's own cells and SRAMs, release 1.3
@@ -324,7 +324,7 @@ in the run record Typical power beside the power virus):
    * - top's own cells and SRAMs, release 1.0
      - 27.88
      - 28.51
-   * - whole block, releases 1.4 and 1.5
+   * - whole block, releases 1.4 to 1.6
      - 167.29
      - 173.27
    * - whole block, release 1.3
@@ -345,16 +345,40 @@ the top), since their views charge a fixed energy on every clock edge. The
 activity comes from zero-delay simulation, so glitches are not counted.
 Sign-off's power check, which charges the SRAMs the specification's IR
 figures on top of their Liberty power, gives 244.5 mW for the block under
-the virus in releases 1.4 and 1.5 (244.9 mW in releases 1.2 and 1.3, 245.3 mW in
+the virus in releases 1.4 to 1.6 (244.9 mW in releases 1.2 and 1.3, 245.3 mW in
 release 1.1, 245.9 mW in release 1.0), and the drop figures
 above rest on that.
+
+Release 1.6 and ECO 1
+---------------------
+
+Release 1.6 ships the top of ECO 1: release 1.5's routed top with the 268
+cells that make ORDER_ERRORS and DROPPED saturate and ID read version 2
+(record ECO 1). Outline, pins, bumps, grid, clock tree, scan chains and
+every cell of release 1.5 stay where they were, which sign-off's frozen
+check holds, and the head is release 1.4's. The top's LEF is the same file
+as release 1.5's. A chip that has taken release 1.5 takes the top's GDS,
+netlist, SPEF and Liberty again.
+
+- Software tells the two apart by ID[15:8]: 1 up to release 1.5, 2 from
+  release 1.6.
+- Core-clock timing at the pins is unchanged, and the views' core_clk
+  insertion moves by 0.2 ps at most. The router moved one hclk leaf net,
+  which brings hclk's earliest register 1.2 ps later at SS.
+- The AHB input paths to HRDATA now run through the patch's read mux. They
+  keep +276.5 ps against the 1.0 ns budget at SS (+475.0 ps in release
+  1.5), in the flow's timing of the ECO layout.
+
+``make views-top`` still builds release 1.5's views of the top, in
+``build/tca_top/views``.
 
 Hand-off views
 --------------
 
-``make signoff`` builds both levels from the committed sources and signs
-them off, and its last step, ``make handoff``, gathers the views in
-``build/handoff/tca_head`` and ``build/handoff/tca_top``:
+``make signoff`` builds both levels and ECO 1 from the committed sources
+and signs them off, and its last step, ``make handoff``, gathers the views
+in ``build/handoff/tca_head`` and ``build/handoff/tca_top``. From release
+1.6 the top's files are ECO 1's, from ``build/eco``:
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +418,7 @@ Estimates and limits of the checks
   also an estimate.
 - Sign-off's DRC reads a sample of windows in each run, 157 of the top's
   784 and 36 of the head's 143. On the top's layout of release 1.5 and the
-  head's of releases 1.4 and 1.5, the release run and a second draw of each
+  head's of releases 1.4 to 1.6, the release run and a second draw of each
   level (seed 2) passed, so at most 314 of the top's windows and 72 of the
   head's were checked, and the rest were not.
 - The SRAMs have no layout, so LVS traces the metal to their LEF pins and

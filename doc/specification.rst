@@ -268,6 +268,16 @@ The core copies the latest snapshot into its active configuration when a
 tile's pass 1 starts, so one tile always uses one configuration. Counts
 reach the registers within about 20 core cycles of their events.
 
+Each answer of the handshake adds the events counted since the last one,
+0 to 255 of each kind, to TILES, ORDER_ERRORS and DROPPED in one hclk
+cycle. TILES wraps at 2^16. From release 1.6 (ECO 1, ID version 2)
+ORDER_ERRORS and DROPPED saturate at 0xFFFF, also when one update would
+carry them past it by several events. An error counter that wrapped would
+read a small number again after 65,536 errors, so software polling it
+could take a source that keeps failing for a healthy one. Up to release
+1.5 (ID version 1) all three counters wrap. A clear written in the cycle of
+an update leaves that update's step.
+
 Resets
 ------
 
@@ -384,7 +394,9 @@ not its logic or the head. Release 1.4 (commit ``9d8a9c6``) stitched the
 head's scan chains within its clock gates and changed the hold repair of
 both levels, not their logic. Release 1.5 (commit ``be84314``) measures
 the top's SRAM clock trim again after each reroute, which takes one more
-feed pad out and puts two in front of SRAM buffers. Release 1.0 is commit
+feed pad out and puts two in front of SRAM buffers. Release 1.6 is ECO 1
+on release 1.5's routed top, which adds the 268 cells of the saturating
+counters' patch and changes nothing else. Release 1.0 is commit
 ``0a9f603``:
 
 .. list-table::
@@ -399,6 +411,7 @@ feed pad out and puts two in front of SRAM buffers. Release 1.0 is commit
      - Placed, release 1.3
      - Placed, release 1.4
      - Placed, release 1.5
+     - Placed, release 1.6
    * - tca_head
      - about 22,000
      - 10,460
@@ -406,6 +419,7 @@ feed pad out and puts two in front of SRAM buffers. Release 1.0 is commit
      - 12,867
      - 12,867
      - 12,867
+     - 12,487
      - 12,487
      - 12,487
    * - tca_top, own cells
@@ -417,6 +431,7 @@ feed pad out and puts two in front of SRAM buffers. Release 1.0 is commit
      - 14,645
      - 13,580
      - 13,581
+     - 13,849
    * - Block (four heads and the top)
      - about 104,000
      -
@@ -426,6 +441,7 @@ feed pad out and puts two in front of SRAM buffers. Release 1.0 is commit
      - 66,113
      - 63,528
      - 63,529
+     - 63,797
 
 The head's outline is set by its six SRAMs, not by its logic. The three
 banks and three attention stores take 4,519.9 um2, 68% of the routed
@@ -446,7 +462,10 @@ release-1.4). Of its hold buffers, 345 stand on links into a scan input and
 SRAM clock trim takes a second pad out of the SRAM feed and puts a pad in
 front of two SRAM clock buffers (the routed tops' component lists
 compared). The head of release 1.4 has 1,205 hold buffers against 1,647,
-and release 1.5 keeps that head. The causes and the
+and releases 1.5 and 1.6 keep that head. In release 1.6 the 268 cells of
+ECO 1 join the top, and the cells of the old cones stay in place, those
+that fed only the changed registers now without a load (record ECO 1). The
+causes and the
 changes are in the run records of the top's buffers, clock tree, SRAM clock
 lead and extraction, and of the head's chains by clock gate.
 

@@ -223,12 +223,54 @@ top 6 and 111) and the stuck row-mask bit of the attention store (head 30),
 which survived head-mutants-1 and top-mutants-1, are not among the
 survivors of the later runs.
 
+ECO 1
+-----
+
+The testbench of release 1.6 is release 1.5's with ``eco/counters/tb.patch``
+applied in ``build/eco/src``. The patch was written from the interface
+document's new register text by an engineer who did not write the RTL
+patch. It adds:
+
+- ID version 2 in the common ID check of every run;
+- a saturate run, which drives DROPPED and then ORDER_ERRORS across 0xFFFF
+  through the stream port, with start marks that carry tlast. Each such
+  beat counts one order error and one dropped beat, and an update carries
+  about 9. Every read must equal a reference counter plus its lead,
+  saturated, and one update at least must pass the top by more than one.
+  A good tile must still count in TILES while DROPPED holds 0xFFFF;
+- in the same run, a clear of each counter placed on the cycle of an
+  update, found from the update rhythm by back-to-back reads. The read
+  right behind the clear must return the update's step. A clear that
+  misses restarts the leg, up to four times, and the run fails if none
+  meets an update;
+- ``+then=NAME``, which runs a second test after both resets in the same
+  simulation. Sign-off allows twelve runs, so the ECO's configuration runs
+  ``+test=regs +then=saturate`` in the place of ``+test=regs``. The other
+  eleven runs are unchanged.
+
+``tests/unit/regs`` (from ``eco/counters/unit.patch``) drives the register
+file alone, cycle by cycle, against a model. It covers TILES wrapping with
+steps that cross 2^16 by more than one, saturation with steps of 2, 37 and
+255, and clears in the cycle of an update near and at the top. It also
+checks the read right behind such a clear, and runs 60,000 random cycles.
+CI runs both (``ci-bench-eco`` with mutants and coverage on the patched
+RTL, and ``ci-unit-eco``).
+
+On release 1.5's RTL both fail. Every run of the patched testbench stops
+at the ID check. With more errors allowed, the saturate run also reads
+DROPPED wrapped (0x0004 where 0xfffb or 0xffff was due), and the unit bench
+fails 14,764 checks.
+
 Not checked by the bench
 ------------------------
 
-- The counters wrapping at 2^16, since a run would be too long.
-- A write-to-clear in the same hclk cycle as an increment, which cannot be
-  set up from the ports.
+- TILES wrapping at 2^16, since a run would be too long. From release 1.6
+  the unit bench of the register file checks it.
+- In release 1.5's testbench, a write-to-clear in the same hclk cycle as
+  an increment. From release 1.6 the saturate run places one at 0xFFFF,
+  and the unit bench places them anywhere.
+- At the ports, a crossing of 0xFFFF by more than one depends on the
+  crossing's phase. The saturate run tries DROPPED up to three times.
 - The pass-2 latency, which is internal. The head's unit bench measures it
   (23 cycles to the partition's result register); the bench checks only the
   output spacing.

@@ -136,3 +136,11 @@ top-repair-1,tca_top,routing,46.5,,8.1,,,76237.4,,13511,release-1.4.rst
 top-sram-4,tca_top,sign-off,66.5,,10.0,,,76237.4,,13581,top-sram-lead.rst
 record-1.5,both,sign-off,66.5,,10.0,,0,76237.4,51.9,13581,top-sram-lead.rst
 release-1.5,both,sign-off,66.5,,10.0,,0,76237.4,51.9,13581,release-1.5.rst
+eco-patch-1,tca_top,eco patch,,,,,,,,2641,eco-1.rst
+eco-patch-2,tca_top,eco patch,,,,,,,,157,eco-1.rst
+eco-patch-3,tca_top,eco patch,,,,,,,,268,eco-1.rst
+eco-layout-1,tca_top,eco layout,,,,,,,,,eco-1.rst
+eco-layout-2,tca_top,eco layout,,,,,,,,,eco-1.rst
+eco-layout-3,tca_top,eco routing,65.6,,9.6,,0,76237.4,,13849,eco-1.rst
+eco-signoff-1,tca_top,sign-off,66.5,,10.0,,,76237.4,,13849,eco-1.rst
+record-1.6,tca_top-eco1,sign-off,66.5,,10.0,,0,76237.4,,13849,eco-1.rst

@@ -29,3 +29,19 @@ tca_top,synth_cells,9789
 tca_top,tile_cycles_at_16_lanes,8863
 tca_top,timed_endpoints,16680
 tca_top,wire_length_um,232289
+tca_top-eco1,bench_lanes,16
+tca_top-eco1,bench_tile_cycles,8863
+tca_top-eco1,cell_area_um2,2157.94
+tca_top-eco1,core_area_um2,76237.4
+tca_top-eco1,die_area_um2,76237.4
+tca_top-eco1,excepted_endpoints,418
+tca_top-eco1,exceptions,16
+tca_top-eco1,hold_slack_ns,0.010047
+tca_top-eco1,max_delays_ns,6.6664
+tca_top-eco1,period_ns,0.8888
+tca_top-eco1,power_mw,244.459
+tca_top-eco1,setup_slack_ns,0.066534
+tca_top-eco1,synth_cells,9822
+tca_top-eco1,tile_cycles_at_16_lanes,8863
+tca_top-eco1,timed_endpoints,16680
+tca_top-eco1,wire_length_um,234556
