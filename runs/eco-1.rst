@@ -102,14 +102,14 @@ eco-layout-1 and eco-layout-2 stopped before routing:
 - In eco-layout-1 a full adder's two outputs were written as two cells.
   ``eco_patch.py`` now gives each cell all its outputs.
 - In eco-layout-2 the fill list held LVT cells alone, and the rows of the
-  other flavours found none (DPL-0050).
+  other flavours found none.
 
 eco-layout-3 is the ECO. It placed and routed in 5 s on 8 threads and ended
-with 0 router violations::
+with 0 router violations. The legalizer's total displacement was 419.4 um,
+and the layout tool's lines are in ``tools/excerpts/eco.txt``. The
+script's own report reads::
 
     patch: 268 cells added, 544 nets to route
-    Placement Analysis: total displacement 419.4 u, max displacement 5.5 u
-    [INFO DRT-0199]   Number of violations = 0.
     patch endpoints under the hold margin: 0
     patch nets over an electrical limit: 0
 
@@ -260,7 +260,7 @@ synchronizer, under the crossing's maximum delay:
 The path keeps +647.8 ps. The hclk paths that the patch adds run from the AHB
 inputs through the new read mux to HRDATA. They keep +276.5 ps at SS
 against the 1.0 ns input budget, and the outputs keep +869.1 ps against
-the 0.9 ns budget. The flow timing lines come from laypnr on each layout's
+the 0.9 ns budget. The flow timing lines come from the layout tool on each layout's
 own extraction, with the flow's final constraints (script
 ``hclk_paths.tcl``, run outside the repository, whose commands are
 report_checks from and to the ahb ports and on the hclk group).
@@ -280,7 +280,7 @@ These were run on eco-layout-3:
 - Typical and virus power passed. The top's own cells and SRAMs draw
   27.12 mW on the typical workload and 27.47 mW under the virus, as in
   release 1.5 to 0.01 mW, and the heads 140.17 and 145.80 mW.
-- eqcheck proves the ECO's routed netlist equal to the patched RTL in
+- The equivalence checker proves the ECO's routed netlist equal to the patched RTL in
   functional mode (``make check-equivalence-eco``, exit 0, "Verdict:
   EQUIVALENT"). On release 1.5's routed top it gives "NOT-EQUIVALENT"
   (exit 1), which ``make check-equivalence-eco-selftest`` requires.
