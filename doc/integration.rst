@@ -417,10 +417,11 @@ Estimates and limits of the checks
   power for the drop is the specification's figure or their Liberty's,
   also an estimate.
 - Sign-off's DRC reads a sample of windows in each run, 157 of the top's
-  784 and 36 of the head's 143. On the top's layout of release 1.5 and the
-  head's of releases 1.4 to 1.6, the release run and a second draw of each
-  level (seed 2) passed, so at most 314 of the top's windows and 72 of the
-  head's were checked, and the rest were not.
+  784 and 36 of the head's 143. On the top's layouts of release 1.5 and of
+  ECO 1 (release 1.6), and on the head's of releases 1.4 to 1.6, the
+  release run and a second draw of each (seed 2) passed. So at most 314 of
+  each top's windows and 72 of the head's were checked, and the rest were
+  not.
 - The SRAMs have no layout, so LVS traces the metal to their LEF pins and
   does not check inside them, and the head is traced to its pins at the
   top.

@@ -144,3 +144,4 @@ eco-layout-2,tca_top,eco layout,,,,,,,,,eco-1.rst
 eco-layout-3,tca_top,eco routing,65.6,,9.6,,0,76237.4,,13849,eco-1.rst
 eco-signoff-1,tca_top,sign-off,66.5,,10.0,,,76237.4,,13849,eco-1.rst
 record-1.6,tca_top-eco1,sign-off,66.5,,10.0,,0,76237.4,,13849,eco-1.rst
+release-1.6,all,sign-off,66.5,,10.0,,0,76237.4,51.9,13849,release-1.6.rst
