@@ -77,7 +77,7 @@
       "+test=rounding",
       "+test=order",
       "+test=stall",
-      "+test=regs"
+      "+test=regs +then=saturate"
     ]
   },
   "spec": "doc/specification.rst",

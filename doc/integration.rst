@@ -369,16 +369,18 @@ netlist, SPEF and Liberty again.
   keep +276.5 ps against the 1.0 ns budget at SS (+475.0 ps in release
   1.5), in the flow's timing of the ECO layout.
 
-``make views-top`` still builds release 1.5's views of the top, in
-``build/tca_top/views``.
+From release 1.7 ECO 1's function is in the base RTL, and the top is laid
+out again from it. Release 1.6 is rebuilt from its tag (``git checkout
+release-1.6``, then ``make signoff``).
 
 Hand-off views
 --------------
 
-``make signoff`` builds both levels and ECO 1 from the committed sources
-and signs them off, and its last step, ``make handoff``, gathers the views
-in ``build/handoff/tca_head`` and ``build/handoff/tca_top``. From release
-1.6 the top's files are ECO 1's, from ``build/eco``:
+``make signoff`` builds both levels from the committed sources and signs
+them off, and its last step, ``make handoff``, gathers the views in
+``build/handoff/tca_head`` and ``build/handoff/tca_top``. In release 1.6
+the top's files were ECO 1's; from release 1.7 they are the top's own
+layout again:
 
 .. list-table::
    :header-rows: 1

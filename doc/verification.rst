@@ -226,8 +226,9 @@ survivors of the later runs.
 ECO 1
 -----
 
-The testbench of release 1.6 is release 1.5's with ``eco/counters/tb.patch``
-applied in ``build/eco/src``. The patch was written from the interface
+The testbench of release 1.6 was release 1.5's with ECO 1's testbench patch
+applied to a copy; from release 1.7 it is the committed testbench
+``tb/tca_tb.sv``. The patch was written from the interface
 document's new register text by an engineer who did not write the RTL
 patch. It adds:
 
@@ -244,17 +245,17 @@ patch. It adds:
   misses restarts the leg, up to four times, and the run fails if none
   meets an update;
 - ``+then=NAME``, which runs a second test after both resets in the same
-  simulation. Sign-off allows twelve runs, so the ECO's configuration runs
+  simulation. Sign-off allows twelve runs, so the top's configuration runs
   ``+test=regs +then=saturate`` in the place of ``+test=regs``. The other
   eleven runs are unchanged.
 
-``tests/unit/regs`` (from ``eco/counters/unit.patch``) drives the register
+``tests/unit/regs`` (ECO 1's unit bench, in the tree from release 1.7) drives the register
 file alone, cycle by cycle, against a model. It covers TILES wrapping with
 steps that cross 2^16 by more than one, saturation with steps of 2, 37 and
 255, and clears in the cycle of an update near and at the top. It also
 checks the read right behind such a clear, and runs 60,000 random cycles.
-CI runs both (``ci-bench-eco`` with mutants and coverage on the patched
-RTL, and ``ci-unit-eco``).
+CI runs both (``ci-bench-top`` with mutants and coverage on the RTL, and
+``ci-unit-regs``).
 
 On release 1.5's RTL both fail. Every run of the patched testbench stops
 at the ID check. With more errors allowed, the saturate run also reads

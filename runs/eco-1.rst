@@ -10,6 +10,19 @@ interface document, section Register map). The change is made on release
 ``make`` still builds its databases and its two sign-off configurations
 still run.
 
+After release 1.6
+-----------------
+
+From the commit after release 1.6's record, ECO 1's function is part of
+the base RTL, testbench and unit benches (record RTL freeze), and the
+patches, stages, scripts and sign-off configuration named below have left
+the head of main, since they no longer apply to it. Release 1.6 (tag
+release-1.6) and release 1.5 (tag release-1.5) stay rebuildable from their
+tags: ``git checkout release-1.6`` followed by ``make signoff`` rebuilds the
+head, release 1.5's top and this ECO on it, and the pictures named below
+are committed at that tag. The paths in the rest of this record are those
+of the tag.
+
 How the ECO is kept
 -------------------
 

@@ -8,6 +8,27 @@ patch in ``eco/`` that make applies to a copy, with its own sign-off
 configuration and a ``[frozen]`` table, while the frozen RTL and scripts
 keep rebuilding this database.
 
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Release
+     - Change
+     - Reason
+   * - 1.7
+     - ECO 1 taken into the base RTL: ``rtl/ahb_regs.sv`` as ECO 1's RTL patch
+       made it. ORDER_ERRORS and DROPPED stop at 0xFFFF, TILES still wraps,
+       and ID reads version 2. The testbench is ECO 1's (the locked
+       testbench), and the register file's unit bench moved to
+       ``tests/unit/regs``. No other RTL changed.
+     - The interface document, section Register map, gives the saturating
+       counters and version 2 from release 1.6. Release 1.6 carried them as
+       an ECO on release 1.5's routed top (record ECO 1); release 1.7 is the
+       next base revision, whose layout is built from this RTL.
+
 Outline
 -------
 
