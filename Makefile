@@ -17,7 +17,7 @@ tca_head_RTL := \
 tca_head_MACROS := fakeram_256x128 fakeregfile_32x46
 tca_head_SDC := constraints/tca_head_func.sdc
 tca_head_FLOORPLAN_HOOKS := flow/floorplan_head.tcl flow/pins_head.tcl flow/tapcell.tcl flow/pdn_head.tcl flow/scan_swap.tcl
-tca_head_PLACE_HOOKS := flow/scan_stitch.tcl
+tca_head_PLACE_HOOKS := flow/scan_stitch.tcl flow/spares.tcl flow/spares_plan.tcl
 
 .PHONY: all synth-head floorplan-head place-head
 
@@ -42,7 +42,7 @@ cts-head: build/tca_head/stamps/cts.done
 
 grt-head: build/tca_head/stamps/grt.done
 
-route-head: build/tca_head/stamps/final.done doc/images/tca_head_route.png
+route-head: build/tca_head/stamps/final.done doc/images/tca_head_route.png doc/images/tca_head_spares.png
 
 gds-head: build/tca_head/stamps/gds.done
 
@@ -79,7 +79,7 @@ tca_top_MACROS := fakeram7_256x32 fakeram7_64x28
 tca_top_BLOCKS := tca_head
 tca_top_SDC := constraints/tca_top_func.sdc
 tca_top_FLOORPLAN_HOOKS := flow/floorplan_top.tcl flow/pins_top.tcl flow/tapcell.tcl flow/pdn_top.tcl flow/scan_swap.tcl
-tca_top_PLACE_HOOKS := flow/scan_stitch_top.tcl
+tca_top_PLACE_HOOKS := flow/scan_stitch_top.tcl flow/spares.tcl flow/spares_plan.tcl
 
 .PHONY: synth-top floorplan-top place-top
 
@@ -125,7 +125,7 @@ cts-top: build/tca_top/stamps/cts.done
 
 grt-top: build/tca_top/stamps/grt.done
 
-route-top: build/tca_top/stamps/final.done doc/images/tca_top_route.png
+route-top: build/tca_top/stamps/final.done doc/images/tca_top_route.png doc/images/tca_top_spares.png
 
 gds-top: build/tca_top/stamps/gds.done
 
@@ -140,6 +140,17 @@ tca_top_SUPPLY_LAYER := M9
 views-top: build/tca_top/stamps/views.done
 
 include tools/flow.mk
+
+# SPARE PICTURES
+# The routed level with its spare cells (green, flip-flops magenta) and
+# each group framed and named, over the registers (blue) and the macros.
+tca_head_SPARE_SCALE := 10
+tca_top_SPARE_SCALE := 4
+
+doc/images/%_spares.png: build/%/stamps/final.done flow/spare_map.py flow/ir_map.py
+	@mkdir -p $(@D)
+	python3 flow/spare_map.py --def build/$*/results/6_final.def --pixels-per-um $($*_SPARE_SCALE) \
+	  $(foreach lef,$(KIT_LEFS) $(foreach m,$($*_MACROS),$(KIT)/lef/$(m).lef) $(call block_lefs,$*),--lef $(lef)) --output $@
 
 # CHECKS
 # The project's own checks of a placed level. Each log keeps every message,
@@ -167,11 +178,14 @@ check-floorplan-top:
 	fi
 
 # The check must fail on a copy of the placed DEF with a macro flipped, a pin
-# moved and a chain cut, and name each of those checks.
+# moved, a chain cut, spare group h05 removed, a spare resized and a spare
+# input put on scan_en, and name each of those checks.
 check-floorplan-selftest: build/tca_head/stamps/place.done
 	@mkdir -p build/checks
 	python3 checks/damage_def.py build/tca_head/results/3_place.def build/checks/tca_head_damaged.def \
-	  --flip u_banks.u_bank_q.u_macro --move-pin 'feat_data[0]' --cut-chain 1000 > build/checks/tca_head_damaged.expect
+	  --flip u_banks.u_bank_q.u_macro --move-pin 'feat_data[0]' --cut-chain 1000 \
+	  --remove-group h05 --swap-spare spare_h01_inv_0 INVx2_ASAP7_75t_L --tap-spare spare_h03_nand2_0 A \
+	  > build/checks/tca_head_damaged.expect
 	@$(call floorplan_check,tca_head,build/checks/tca_head_damaged.def) > build/checks/tca_head_damaged.log 2>&1; \
 	  status=$$?; \
 	  grep '^FAIL ' build/checks/tca_head_damaged.log; \

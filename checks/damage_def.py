@@ -156,6 +156,87 @@ def short_row(design):
     return ["rows"]
 
 
+def remove_group(design, group, plan):
+    """Drops a spare group: its cells, their pins on every net, and its tie nets."""
+    prefix = f"spare_{group}_"
+    removed = set()
+    start, _ = design.section("COMPONENTS")
+    for first, last in reversed(list(design.statements("COMPONENTS"))):
+        name = design.lines[first].split()[1]
+        if name.startswith(prefix):
+            removed.add(name)
+            del design.lines[first:last]
+    if not removed:
+        raise SystemExit(f"damage_def: no cell of spare group {group}")
+    count = int(design.lines[start - 1].split()[1])
+    design.lines[start - 1] = f"COMPONENTS {count - len(removed)} ;"
+
+    start, _ = design.section("NETS")
+    dropped = 0
+    pin = re.compile(rf" \( {re.escape(prefix)}\S+ \S+ \)")
+    for first, last in reversed(list(design.statements("NETS"))):
+        if design.lines[first].split()[1].startswith(prefix + "tie_"):
+            del design.lines[first:last]
+            dropped += 1
+        else:
+            design.lines[first:last] = [pin.sub("", line) for line in design.lines[first:last]]
+    count = int(design.lines[start - 1].split()[1])
+    design.lines[start - 1] = f"NETS {count - dropped} ;"
+
+    expected = ["spare groups"]
+    if group_needed(design, plan):
+        expected.append("spare reach")
+    return expected
+
+
+def group_needed(design, plan):
+    """Whether some register is now beyond the reach of every spare of a kind.
+
+    Placement origins stand in for cell centres and every spare serves every
+    clock, so a register counts only when it misses by more than the margin."""
+    with open(plan) as handle:
+        reach = float(re.search(r"^set ::spare_reach_um (\S+)", handle.read(), re.M).group(1))
+    margin = 2.0
+    places = {}
+    for first, last in design.statements("COMPONENTS"):
+        text = " ".join(design.lines[first:last])
+        match = re.search(r"^\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", text)
+        if match:
+            places[match.group(1)] = (int(match.group(2)) / 1000, int(match.group(3)) / 1000)
+    start, end = design.section("NETS")
+    nets = "\n".join(design.lines[start:end])
+    gates = set(re.findall(r"\( (\S+) GCLK \)", nets))
+    registers = {name for name in re.findall(r"\( (\S+) CLK \)", nets)
+                 if name not in gates and not name.startswith("spare_")}
+    spares = {}
+    for name, place in places.items():
+        match = re.match(r"spare_[^_]+_(\w+)_\d+$", name)
+        if match and match.group(1) != "tie":
+            spares.setdefault(match.group(1), []).append(place)
+    for name in registers:
+        x, y = places[name]
+        for sites in spares.values():
+            if min(abs(x - sx) + abs(y - sy) for sx, sy in sites) > reach + margin:
+                return True
+    return False
+
+
+def swap_spare(design, instance, master):
+    first, last, text = design.find("COMPONENTS", rf"^\s*- {escaped(instance)} ")
+    design.replace(first, last, re.sub(rf"^(\s*- {escaped(instance)} )\S+", rf"\g<1>{master}", text))
+    return ["spare groups"]
+
+
+def tap_spare(design, instance, pin):
+    """Moves one input of a spare from its tie net onto the scan_en net."""
+    first, last, text = design.find("NETS", rf"\( {escaped(instance)} {re.escape(pin)} \)")
+    connection = f" ( {instance} {pin} )"
+    design.replace(first, last, text.replace(connection, "", 1))
+    first, last, scan_enable = design.find("NETS", r"\( PIN scan_en \)")
+    design.replace(first, last, scan_enable.replace("( PIN scan_en )", "( PIN scan_en )" + connection, 1))
+    return ["spare ties", "spare isolation"]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
@@ -173,6 +254,10 @@ def main():
     parser.add_argument("--wire", metavar="LAYER", help="add a signal wire on a layer")
     parser.add_argument("--supply-wire", metavar="LAYER", help="add a supply wire on a layer")
     parser.add_argument("--short-row", action="store_true", help="cut the first row to 100 sites")
+    parser.add_argument("--remove-group", metavar="GROUP", help="drop a spare group with its ties and tie nets")
+    parser.add_argument("--swap-spare", nargs=2, metavar=("INSTANCE", "MASTER"), help="give a spare another master")
+    parser.add_argument("--tap-spare", nargs=2, metavar=("INSTANCE", "PIN"), help="put a spare's input on scan_en")
+    parser.add_argument("--plan", default="flow/spares_plan.tcl", help="the spare plan, for the reach")
     options = parser.parse_args()
 
     with open(options.source) as handle:
@@ -203,6 +288,12 @@ def main():
         expected += supply_wire(design, options.supply_wire)
     if options.short_row:
         expected += short_row(design)
+    if options.remove_group:
+        expected += remove_group(design, options.remove_group, options.plan)
+    if options.swap_spare:
+        expected += swap_spare(design, *options.swap_spare)
+    if options.tap_spare:
+        expected += tap_spare(design, *options.tap_spare)
     if not expected:
         sys.exit("damage_def: no damage asked for")
 

@@ -683,6 +683,316 @@ set extra_chains [lmap bterm [$block getBTerms] {
 report [expr {$chained == $scan_flops && $scan_flops > 0 && [llength $extra_chains] == 0}] scan_flops \
     "$chained of $scan_flops scan flops on [dict size $chain_targets] chains ($chain_lengths), $first_stages synchroniser first stages, unchecked scan_in bits {$extra_chains}"
 
+# SPARES
+# Every instance named spare_* is judged as a spare or a tie cell, whether
+# the plan names it or not.
+set spare_plan [expr {[info exists ::env(SPARE_PLAN)] ? $::env(SPARE_PLAN) : "flow/spares_plan.tcl"}]
+set plan_problem ""
+if {[catch {source $spare_plan} message]} {
+    set plan_problem "cannot read $spare_plan: $message"
+} elseif {![info exists spare_groups($level)]} {
+    set plan_problem "$spare_plan has no groups for $level"
+} else {
+    foreach {kind cell count} [concat $spare_mix [list tie $spare_tie_cell 0]] {
+        if {[$db findMaster $cell] eq "NULL"} {
+            set plan_problem "$cell of the plan is in none of the LEF files"
+        }
+    }
+}
+if {$plan_problem ne ""} {
+    foreach item {groups reach ties isolation} {
+        report 0 "spare $item" $plan_problem
+    }
+    puts "floorplan check of $level: $failures failed"
+    exit 1
+}
+
+proc is_supply {iterm} {
+    expr {[[$iterm getMTerm] getSigType] in {POWER GROUND}}
+}
+
+proc spare_inputs {master} {
+    lmap mterm [$master getMTerms] {
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND} || [$mterm getName] eq $::spare_clock_pin} {
+            continue
+        }
+        $mterm getName
+    }
+}
+
+# The clock port that drives a pin through repeaters only
+proc clock_port {iterm} {
+    for {set depth 0} {$depth < 100} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return "open"
+        }
+        set ports [$net getBTerms]
+        if {[llength $ports] > 0} {
+            return [[lindex $ports 0] getName]
+        }
+        set drivers [lmap other [$net getITerms] {
+            if {![$other isOutputSignal]} {
+                continue
+            }
+            set other
+        }]
+        if {[llength $drivers] != 1} {
+            return "[$net getName] with [llength $drivers] drivers"
+        }
+        set inst [[lindex $drivers 0] getInst]
+        if {![is_repeater $inst]} {
+            return "[$inst getName]/[[[lindex $drivers 0] getMTerm] getName]"
+        }
+        foreach other [$inst getITerms] {
+            if {[$other isInputSignal]} {
+                set iterm $other
+            }
+        }
+    }
+    return "too deep"
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+# Planned cells: name -> {group kind master}
+set planned [dict create]
+set spare_domains {}
+set planned_spares 0
+set planned_ties 0
+foreach entry $spare_groups($level) {
+    lassign $entry group domain
+    set group_domain($group) $domain
+    lappend spare_domains $domain
+    set inputs 0
+    foreach {kind cell count} $spare_mix {
+        for {set index 0} {$index < $count} {incr index} {
+            dict set planned [spare_name $group $kind $index] [list $group $kind $cell]
+        }
+        incr inputs [expr {$count * [llength [spare_inputs [$db findMaster $cell]]]}]
+        incr planned_spares $count
+    }
+    set ties [expr {($inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+    for {set index 0} {$index < $ties} {incr index} {
+        dict set planned spare_${group}_tie_$index [list $group tie $spare_tie_cell]
+    }
+    incr planned_ties $ties
+}
+set spare_domains [lsort -unique $spare_domains]
+
+# GROUPS
+set group_problems {}
+set found_spares 0
+set found_ties 0
+dict for {name entry} $planned {
+    lassign $entry group kind cell
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        lappend group_problems "$name missing"
+    } elseif {[[$inst getMaster] getName] ne $cell} {
+        lappend group_problems "$name is [[$inst getMaster] getName]"
+    } elseif {$kind eq "tie"} {
+        incr found_ties
+    } else {
+        incr found_spares
+    }
+}
+set spare_insts {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_insts $inst
+        if {![dict exists $planned [$inst getName]]} {
+            lappend group_problems "[$inst getName] unplanned"
+        }
+    }
+}
+report [expr {[llength $group_problems] == 0}] "spare groups" \
+    "[llength $spare_groups($level)] groups, $found_spares of $planned_spares spares and $found_ties of $planned_ties ties\
+ as planned, [llength $group_problems] problems [lrange $group_problems 0 3]"
+
+# REACH
+# Only a spare with the kind's own master serves a register.
+foreach {kind cell count} $spare_mix {
+    foreach domain $spare_domains {
+        set sites($domain,$kind) {}
+    }
+}
+dict for {name entry} $planned {
+    lassign $entry group kind cell
+    set inst [$block findInst $name]
+    if {$kind ne "tie" && $inst ne "NULL" && [[$inst getMaster] getName] eq $cell} {
+        lappend sites($group_domain($group),$kind) {*}[centre $inst]
+    }
+}
+
+proc clock_input {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master findMTerm GCLK] ne "NULL"} {
+        return NULL
+    }
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] eq "CLOCK" && [$mterm getIoType] eq "INPUT"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+set reach [expr {$spare_reach_um * $dbu}]
+set registers 0
+set register_domains {}
+set beyond {}
+set unclocked {}
+foreach {kind cell count} $spare_mix {
+    set worst($kind) 0.0
+}
+foreach inst $cells {
+    if {[string match spare_* [$inst getName]] || [set clock [clock_input $inst]] eq "NULL"} {
+        continue
+    }
+    incr registers
+    set domain [clock_source $clock]
+    if {[$block findBTerm $domain] eq "NULL"} {
+        lappend unclocked "[$inst getName] ($domain)"
+        continue
+    }
+    lappend register_domains $domain
+    lassign [centre $inst] x y
+    set miss ""
+    foreach {kind cell count} $spare_mix {
+        set nearest Inf
+        if {[info exists sites($domain,$kind)]} {
+            foreach {spare_x spare_y} $sites($domain,$kind) {
+                set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                }
+            }
+        }
+        if {$nearest > $worst($kind)} {
+            set worst($kind) $nearest
+        }
+        if {$nearest > $reach && $miss eq ""} {
+            set miss "[$inst getName] ($kind [expr {$nearest == Inf ? "none" : [format %.1f [microns $nearest]]}])"
+        }
+    }
+    if {$miss ne ""} {
+        lappend beyond $miss
+    }
+}
+set worst_text [join [lmap {kind cell count} $spare_mix {
+    format "%s %s" $kind [expr {$worst($kind) == Inf ? "none" : [format %.1f [microns $worst($kind)]]}]
+}] ", "]
+report [expr {$registers > 0 && [llength $beyond] == 0 && [llength $unclocked] == 0}] "spare reach" \
+    "$registers registers on {[lsort -unique $register_domains]}, worst $worst_text um (at most $spare_reach_um),\
+ [llength $beyond] beyond reach, [llength $unclocked] with no clock port [lrange [concat $unclocked $beyond] 0 3]"
+
+# TIES AND CLOCKS
+set tie_problems {}
+set tie_nets 0
+set clocked 0
+dict for {name entry} $planned {
+    lassign $entry group kind cell
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[is_supply $iterm]} {
+            continue
+        }
+        set pin "$name/[[$iterm getMTerm] getName]"
+        set net [$iterm getNet]
+        if {$kind eq "tie" && [$iterm isOutputSignal]} {
+            if {$net eq "NULL"} {
+                lappend tie_problems "$pin drives nothing"
+                continue
+            }
+            incr tie_nets
+            set loads 0
+            foreach other [$net getITerms] {
+                if {$other eq $iterm} {
+                    continue
+                }
+                set load [[$other getInst] getName]
+                if {[$other isOutputSignal]} {
+                    lappend tie_problems "[$net getName] also driven by $load"
+                } elseif {![dict exists $planned $load] || [lindex [dict get $planned $load] 0] ne $group
+                    || [[$other getMTerm] getName] eq $spare_clock_pin} {
+                    lappend tie_problems "[$net getName] reaches $load/[[$other getMTerm] getName]"
+                } else {
+                    incr loads
+                }
+            }
+            if {[llength [$net getBTerms]] > 0} {
+                lappend tie_problems "[$net getName] reaches a port"
+            }
+            if {$loads > $spare_tie_fanout} {
+                lappend tie_problems "[$net getName] has $loads loads"
+            }
+        } elseif {[[$iterm getMTerm] getName] eq $spare_clock_pin} {
+            set source [clock_port $iterm]
+            if {$source ne $group_domain($group)} {
+                lappend tie_problems "$pin on $source, not $group_domain($group)"
+            } else {
+                incr clocked
+            }
+        } elseif {[$iterm isInputSignal]} {
+            set drivers [expr {$net eq "NULL" ? {} : [lmap other [$net getITerms] {
+                if {![$other isOutputSignal]} {
+                    continue
+                }
+                [$other getInst] getName
+            }]}]
+            set driver [lindex $drivers 0]
+            if {[llength $drivers] != 1 || ![dict exists $planned $driver]
+                || [lrange [dict get $planned $driver] 0 1] ne [list $group tie]} {
+                lappend tie_problems "$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}] driven by {$drivers}"
+            }
+        } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend tie_problems "$pin drives [$net getName]"
+        }
+    }
+}
+report [expr {[llength $tie_problems] == 0}] "spare ties" \
+    "$tie_nets tie nets of at most $spare_tie_fanout inputs, $clocked clock pins on their domain's port,\
+ [llength $tie_problems] problems [lrange $tie_problems 0 3]"
+
+# ISOLATION
+# A spare flop's clock pin is the one spare pin allowed on a net that other
+# cells share, and then only on the clock of a domain of the plan.
+set shared {}
+set spare_nets [dict create]
+foreach inst $spare_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [is_supply $iterm]} {
+            continue
+        }
+        if {[[$iterm getMTerm] getName] eq $spare_clock_pin && [clock_port $iterm] in $spare_domains} {
+            continue
+        }
+        dict set spare_nets [$net getName] 1
+        set others [lmap other [$net getITerms] {
+            if {[string match spare_* [[$other getInst] getName]]} {
+                continue
+            }
+            [$other getInst] getName
+        }]
+        set others [concat $others [lmap port [$net getBTerms] { string cat "port " [$port getName] }]]
+        if {[llength $others] > 0} {
+            lappend shared "[$inst getName]/[[$iterm getMTerm] getName] on [$net getName] with [lrange $others 0 1]"
+        }
+    }
+}
+report [expr {[llength $shared] == 0}] "spare isolation" \
+    "[dict size $spare_nets] nets of [llength $spare_insts] spare cells, [llength $shared] pins on nets shared\
+ with other cells or ports [lrange $shared 0 2]"
+
 # VERDICT
 if {$failures > 0} {
     puts "floorplan check of $level: $failures failed"

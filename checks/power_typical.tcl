@@ -134,6 +134,32 @@ proc measure {label} {
     return [list [expr {$total * 1e3}] [expr {$macro * 1e3}]]
 }
 
+# Spares on their own line: their leakage, and the clock power of the
+# spare flops, which hang on the tree.
+proc spare_power {} {
+    set cells [get_cells -quiet spare_*]
+    if {![llength $cells]} {
+        fail "no spare cells in the netlist"
+    }
+    sta::redirect_string_begin
+    report_power -instances $cells -digits 9
+    set text [sta::redirect_string_end]
+    set count 0
+    set leakage 0.0
+    set total 0.0
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(spare_\S+)\s*$} $line -> internal switching leak sum name]} {
+            incr count
+            set leakage [expr {$leakage + $leak}]
+            set total [expr {$total + $sum}]
+        }
+    }
+    if {$count != [llength $cells]} {
+        fail "the spare power report holds $count of [llength $cells] spare cells"
+    }
+    return [list $count [expr {$leakage * 1e6}] [expr {$total * 1e6}]]
+}
+
 # POWER
 # A block is placed several times, and each copy is measured with its own
 # activity. The first copy is the one that sign-off reports.
@@ -147,6 +173,9 @@ foreach {test log} $::env(POWER_LOGS) {
         set sum [expr {$sum + $milliwatts}]
         puts [format "%s %s %s: %.2f mW (cells %.2f, SRAMs %.2f) over %.0f ns" \
             $level $test $scope $milliwatts [expr {$milliwatts - $macros}] $macros $nanoseconds]
+        lassign [spare_power] count leakage total
+        puts [format "%s %s %s spares: %d cells, leakage %.3f uW, total %.3f uW" \
+            $level $test $scope $count $leakage $total]
     }
     dict set figures $test $sum
 }

@@ -469,6 +469,154 @@ causes and the
 changes are in the run records of the top's buffers, clock tree, SRAM clock
 lead and extraction, and of the head's chains by clock gate.
 
+Spare cells
+-----------
+
+From release 1.7 both levels carry spare cells, so that a fix found after
+the base layers are made can be wired in metal and vias alone. We size
+them for a fix of some tens of gates and up to four registers in one unit
+and one clock domain, the size of ECO 1's change without its read mux.
+
+Each group holds the same mix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+     - Area (um2)
+     - Use in a fix
+   * - inv
+     - INVx1
+     - 4
+     - 0.175
+     - inversions, mux selects, XNOR from XOR
+   * - buf
+     - BUFx2
+     - 2
+     - 0.146
+     - a long wire or a fanout split
+   * - nand2, nor2
+     - NAND2x1, NOR2x1
+     - 6 each
+     - 1.050
+     - general logic and synchronous clears
+   * - aoi21, oai21
+     - AOI21x1, OAI21x1
+     - 3 each
+     - 0.700
+     - enables and set-clear terms
+   * - xor2
+     - XOR2x1
+     - 2
+     - 0.350
+     - parity, compare, count bits
+   * - mux2
+     - AO22x1
+     - 2
+     - 0.262
+     - a two-input mux, with an inverter on its select
+   * - dff
+     - DFFHQNx1
+     - 4
+     - 1.166
+     - new registers of the group's clock domain
+   * - tie
+     - TIELOx1
+     - 4
+     - 0.175
+     - holds the inputs low
+
+A group has 32 spares and 4 tie cells, 36 cells and 4.02 um2. The kit has
+no two-input mux, so AO22x1 stands in with a spare inverter. The gates are
+the x1 sizes of the LVT cells, the most common in both levels, and every
+combinational kind can be rewired into another function with an inverter
+on an input. A fix larger than one group draws on the next group, which in
+the lane array and the north strip stands within about twice the reach.
+
+Every input is tied low through a tie cell of its own group (at most 16
+inputs to a tie) and every output is left open, so a spare has no path
+and no activity. The spare flip-flops have no reset, like every register
+of the design, whose resets are synchronous, so a fix builds its reset from
+a spare NOR2 in front of D. Their clock pins hang on the domain's clock
+port ahead of every clock gate, and the tree builder balances them with
+the other registers, so a fix needs no clock wiring and meets the tree's
+skew. That costs their clock pins' power at every edge (shown on the
+spares' line of the power figures). They are not scan flip-flops and join
+no chain, so an ECO that uses them leaves up to four registers a group out
+of scan, and the tied spares add untestable fault sites of their own. We
+accept both, since restitching a chain in metal would change the chain
+lengths and every pattern.
+
+A spare can serve a path only if the detour to it is short. A fix that
+puts a spare gate into a path adds a wire from the driver out to the spare
+and one back to the load. At the slow corner, with the platform's signal
+wire (32.3 ohm and 0.173 fF a micron) and the drive of an x1 gate
+(4.2 kohm), a spare at a Manhattan distance d adds
+
+.. math::
+
+   t(d) = 2 R_{drive} c\,d + 2 r d \left(\frac{c\,d}{2} + C_{in}\right)
+
+which is 41.4 ps at 25 um (``flow/spare_reach.py``). We hold that to 5% of
+the 888.8 ps period (44.4 ps), which leaves the worst path of either level,
++65.4 and +66.5 ps in release 1.6, positive with the wire alone. Every
+register must therefore lie within 25 um of a spare of each kind in a group
+of its own clock domain, measured between cell centres.
+
+The groups stand where the registers are densest. ``flow/spare_sites.py``
+picked the sites greedily from the placements of release 1.6: each new
+site covers the most registers not yet within 21 um of a site, so that 4
+um are left for legalization and for the registers to move in the next
+placement. Six sites were added at the top after the first placement with
+spares, where eight registers had fallen beyond the reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Area (um2)
+     - Share of standard-cell area
+     - Where
+   * - tca_head
+     - 11, core_clk
+     - 396
+     - 44.3
+     - 2.1%
+     - eight in and around the lane array and adder tree, one beside the
+       bank control, one at the attention stores, one at the result packer
+   * - tca_top
+     - 42 on core_clk, 2 on hclk
+     - 1,584
+     - 177.1
+     - 7.7%
+     - eleven beside the softmax and one at the crossings in the north
+       strip, two on hclk in the AHB strip, fourteen beside the input split
+       in the west strip, ten beside the east merge, six beside the channel
+       registers
+
+The top's share is three times the head's because its registers lie along
+strips 480 um long and channels 8.6 um high, where each group serves few
+registers. The sites are fixed in ``flow/spares_plan.tcl``, which both the
+layout step and the floorplan check read.
+
+The spares are created after global placement, once the scan chains are
+stitched, and detailed placement legalizes them with the rest. A group
+whose site lies in one of the top's strip regions joins that region. The
+gates, the ties and the tie nets are dont_touch, so no repair step resizes,
+buffers, swaps or removes them, and fill leaves them where they are. The
+flip-flops are left free, since a dont_touch sink stops the tree builder,
+and with no path through them no repair step touches them. The spares count
+in the cell and area figures, the utilization and the power.
+
+A metal-only fix cuts a spare's inputs from its tie net and wires them and
+its output on the signal layers and their vias: M2 to M5 in the head and M2
+to M7 at the top, with V1 to the cells' M1 pins. The cells, their places,
+M1 and every base layer stay as they are.
+
 Clocks and modes
 ----------------
 

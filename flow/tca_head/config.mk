@@ -52,6 +52,10 @@ export PDN_TCL = $(HEAD_FLOW)/pdn_head.tcl
 # Scan chains by clock: the scan_in and scan_out bits that each clock's chains take.
 export SCAN_CHAINS = core_clk {0 1 2 3}
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HEAD_FLOW)/scan_stitch.tcl
+# Spare cells for metal-only fixes, created after global placement at the
+# plan's sites (specification, section Spare cells), and legalized with the rest.
+export SPARE_PLAN = $(HEAD_FLOW)/spares_plan.tcl
+export POST_GLOBAL_PLACE_TCL = $(HEAD_FLOW)/spares.tcl
 export SCAN_GATE_WINDOW = 16
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
@@ -73,7 +77,10 @@ export SRAM_CLOCK_CORNER = fast
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HEAD_FLOW)/cts_repair_head.tcl
 export HEAD_SDC_FILE = $(abspath $(HEAD_FLOW)/../constraints/tca_head_func.sdc)
-export SETUP_SLACK_MARGIN = 0
+# Repair aims 70 ps past zero setup slack. With no margin the slack is
+# left to placement: the top laid out again from the same RTL kept 42 ps
+# where release 1.6 had 66.
+export SETUP_SLACK_MARGIN = 70
 export HOLD_SLACK_MARGIN = 15
 
 # ROUTING

@@ -70,6 +70,10 @@ export SCAN_CHAINS = core_clk {0 1 2 3} hclk {4}
 export SCAN_CHAIN_STARTS = 0 u_head3/scan_out[0] 1 u_head3/scan_out[1] 2 u_head3/scan_out[2] 3 u_head3/scan_out[3]
 export SCAN_FIRST_STAGES = *.meta*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch_top.tcl
+# Spare cells for metal-only fixes, created after global placement at the
+# plan's sites (specification, section Spare cells), and legalized with the rest.
+export SPARE_PLAN = $(TOP_FLOW)/spares_plan.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/spares.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -111,7 +115,10 @@ export HEAD_CLOCK_VIEWS = slow $(HEAD_VIEWS)/tca_head_slow.lib fast $(HEAD_VIEWS
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts_repair_top.tcl
 export TOP_SDC_FILE = $(abspath $(TOP_FLOW)/../constraints/tca_top_func.sdc)
-export SETUP_SLACK_MARGIN = 0
+# Repair aims 70 ps past zero setup slack. With no margin the slack is
+# left to placement: the top laid out again from the same RTL kept 42 ps
+# where release 1.6 had 66.
+export SETUP_SLACK_MARGIN = 70
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
