@@ -373,6 +373,39 @@ From release 1.7 ECO 1's function is in the base RTL, and the top is laid
 out again from it. Release 1.6 is rebuilt from its tag (``git checkout
 release-1.6``, then ``make signoff``).
 
+Spare cells and metal-only fixes
+--------------------------------
+
+From release 1.7 each head carries 11 groups of spare cells and the top
+44, each group 32 spares and 4 tie cells (specification, section Spare
+cells). The picture of each level marks them (``doc/images/tca_head_spares.png``
+and ``doc/images/tca_top_spares.png``), and ``flow/spares_plan.tcl`` gives
+the sites. Every spare is an instance named ``spare_GROUP_KIND_N`` in the
+level's netlist and DEF, with its inputs on the tie net
+``spare_GROUP_tie_N_low`` and its output open. The heads' spares sit inside
+the head's abstract, so a fix in a head is made in the head's database and
+the head's GDS is merged into the top again. The top's view is not changed
+by a fix inside a head unless a port changes.
+
+A metal-only fix on a released layout goes as follows:
+
+- pick the spares within 25 um of the logic to change, in a group of the
+  same clock domain (every register has one of each kind that close);
+- disconnect each input that the fix uses from its tie net, connect it and
+  the output to the functional nets, and leave the unused spares tied;
+- for a new register, use a spare flip-flop of the group. Its clock pin is
+  already on the tree, so only D and QN are wired, and a synchronous reset
+  goes through a spare NOR2 in front of D. It stays out of scan;
+- reroute the touched nets incrementally on M2 to M5 in a head or M2 to M7
+  at the top, with their vias, and keep every cell and base layer;
+- sign the result off with a frozen table that keeps placement, clock
+  tree, pins and outline, and the base layers (sign-off's ``frozen`` check,
+  ``base_layers``).
+
+A spare at the reach adds about 41 ps to the path that it joins, so a fix
+on a path with less slack than that needs a nearer group or a second
+spare as a repeater.
+
 Hand-off views
 --------------
 

@@ -121,7 +121,7 @@ proc spares::make_group {level group domain x_um y_um} {
             if {$on_tie == $::spare_tie_fanout} {
                 incr tie_index
                 set tie_name spare_${group}_tie_$tie_index
-                set tie_net [odb::dbNet_create $block $tie_name]
+                set tie_net [odb::dbNet_create $block ${tie_name}_low]
                 $tie_net setSigType SIGNAL
                 set tie_inst [$block findInst $tie_name]
                 foreach tie_term [$tie_inst getITerms] {

@@ -94,7 +94,8 @@ set ::spare_groups(tca_top) {
 }
 
 # Names: spare_GROUP_KIND_N for a spare, spare_GROUP_tie_N for a tie cell
-# and for the net that it drives.
+# and spare_GROUP_tie_N_low for the net that it drives, since a netlist
+# cannot give a cell and a wire the same name.
 proc spare_name {group kind index} {
     return "spare_${group}_${kind}_${index}"
 }
