@@ -147,6 +147,10 @@ include tools/flow.mk
 tca_head_SPARE_SCALE := 10
 tca_top_SPARE_SCALE := 4
 
+.PHONY: spare-images
+
+spare-images: doc/images/tca_head_spares.png doc/images/tca_top_spares.png
+
 doc/images/%_spares.png: build/%/stamps/final.done flow/spare_map.py flow/ir_map.py
 	@mkdir -p $(@D)
 	python3 flow/spare_map.py --def build/$*/results/6_final.def --pixels-per-um $($*_SPARE_SCALE) \
@@ -428,7 +432,7 @@ check-floorplan-final-top:
 # and then held to the project's own checks, and the hand-off views are
 # gathered. Each step keeps its whole output in build/signoff/logs and shows
 # one line.
-SIGNOFF_BUILD := gds-head views-head gds-top views-top
+SIGNOFF_BUILD := gds-head views-head gds-top views-top spare-images
 SIGNOFF_RUNS := signoff-head signoff-top
 SIGNOFF_CHECKS := check-scan check-x check-vt check-latency check-floorplan-final check-flat check-power
 SIGNOFF_HANDOFF := handoff
