@@ -103,7 +103,8 @@ BUFx2_ASAP7_75t_L and loaded with 4 fF.
 
 In shift every port has 3.0 ns in and out against its own clock.
 
-The Liberty views are timed with the level's own clock tree. Release 1.6 is
+The Liberty views are timed with the level's own clock tree. Release 1.7
+is commit ``f3e925c``, release 1.6 is
 ECO 1 on release 1.5, release 1.5 is commit ``be84314``, release 1.4 commit ``9d8a9c6``, release 1.3 commit
 ``aad6c29``, release 1.2 commit ``627a2fd``, release 1.1 commit
 ``28cdea2`` and release 1.0 commit ``0a9f603``. From release 1.4 the views are timed on the routed level
@@ -119,6 +120,11 @@ the registers, at the smallest input slew, is:
      - SS (ps)
      - TT (ps)
      - FF (ps)
+   * - tca_top, core_clk
+     - 1.7
+     - 354 to 506
+     - 273 to 386
+     - 218 to 321
    * - tca_top, core_clk
      - 1.4 to 1.6
      - 347 to 490
@@ -140,6 +146,11 @@ the registers, at the smallest input slew, is:
      - 296 to 447
      - 241 to 366
    * - tca_top, hclk
+     - 1.7
+     - 92 to 102
+     - 68 to 76
+     - 54 to 61
+   * - tca_top, hclk
      - 1.4 and 1.5
      - 91 to 101
      - 67 to 75
@@ -160,6 +171,11 @@ the registers, at the smallest input slew, is:
      - 48 to 57
      - 38 to 46
    * - tca_head, core_clk
+     - 1.7
+     - 131 to 255
+     - 100 to 191
+     - 82 to 154
+   * - tca_head, core_clk
      - 1.4 to 1.6
      - 126 to 246
      - 96 to 183
@@ -171,8 +187,10 @@ the registers, at the smallest input slew, is:
      - 80 to 153
 
 The chip's tree must bring core_clk and hclk to the block's pins with the
-latency that its own port registers expect from these figures. In releases
-1.4 to 1.6 the top's registers of core_clk arrive at 478 ps on average at SS, 353
+latency that its own port registers expect from these figures. In release
+1.7 the top's registers of core_clk, the spare flip-flops among them,
+arrive at 489 ps on average at SS and 288 ps at FF, within 40 and 34 ps of
+each other. In releases 1.4 to 1.6 the top's registers of core_clk arrive at 478 ps on average at SS, 353
 at TT and 281 at FF, within 29 ps of each other at SS and 38 ps at FF
 (releases 1.2 and 1.3: 491, 363 and 289 ps, within 40, 33 and 36 ps;
 release 1.1: 498, 369 and 294 ps, within 36, 39 and 49 ps); hclk's
@@ -184,7 +202,9 @@ cover the SRAMs' input hold. The feed is set on the placement estimate and
 trimmed to at least that lead, with 2 ps to spare, on the routed wires,
 extracted with the platform's via resistance as sign-off extracts them,
 since its route must go around the stores; each reroute of the trim is
-extracted and measured again. On the routed release 1.5 top the lead is
+extracted and measured again. On the routed release 1.7 top the lead is
+54.8 to 60.9 ps at FF and 85.7 to 94.7 ps at SS. On the routed release
+1.5 top it was
 52.4 to 60.9 ps at FF and 73.0 to 90.2 ps at SS, and 15 hold buffers stand
 on SRAM inputs. Release 1.4 had 49.6 to 53.8 ps and 70.5 to 74.8 ps, with
 ``u_norm_k`` 0.4 ps short, since its single trim counted a feed pad as

@@ -396,7 +396,8 @@ both levels, not their logic. Release 1.5 (commit ``be84314``) measures
 the top's SRAM clock trim again after each reroute, which takes one more
 feed pad out and puts two in front of SRAM buffers. Release 1.6 is ECO 1
 on release 1.5's routed top, which adds the 268 cells of the saturating
-counters' patch and changes nothing else. Release 1.0 is commit
+counters' patch and changes nothing else. Release 1.7 takes ECO 1 into the
+RTL and adds the spare cells. Release 1.0 is commit
 ``0a9f603``:
 
 .. list-table::
@@ -412,6 +413,7 @@ counters' patch and changes nothing else. Release 1.0 is commit
      - Placed, release 1.4
      - Placed, release 1.5
      - Placed, release 1.6
+     - Placed, release 1.7
    * - tca_head
      - about 22,000
      - 10,460
@@ -422,6 +424,7 @@ counters' patch and changes nothing else. Release 1.0 is commit
      - 12,487
      - 12,487
      - 12,487
+     - 13,362
    * - tca_top, own cells
      - about 16,000
      - 9,799
@@ -432,6 +435,7 @@ counters' patch and changes nothing else. Release 1.0 is commit
      - 13,580
      - 13,581
      - 13,849
+     - 14,987
    * - Block (four heads and the top)
      - about 104,000
      -
@@ -442,6 +446,7 @@ counters' patch and changes nothing else. Release 1.0 is commit
      - 63,528
      - 63,529
      - 63,797
+     - 68,435
 
 The head's outline is set by its six SRAMs, not by its logic. The three
 banks and three attention stores take 4,519.9 um2, 68% of the routed
@@ -464,7 +469,13 @@ front of two SRAM clock buffers (the routed tops' component lists
 compared). The head of release 1.4 has 1,205 hold buffers against 1,647,
 and releases 1.5 and 1.6 keep that head. In release 1.6 the 268 cells of
 ECO 1 join the top, and the cells of the old cones stay in place, those
-that fed only the changed registers now without a load (record ECO 1). The
+that fed only the changed registers now without a load (record ECO 1).
+Release 1.7 lays both levels out again from the RTL with ECO 1 in it. It
+adds 396 spare and tie cells to each head and 1,584 to the top (section
+Spare cells below), and the repair after the tree, which now aims at a
+70 ps setup margin, adds 479 cells to the head and takes 261 from the top
+against a layout of the same RTL without the margin or the spares (record
+Spare cells). The
 causes and the
 changes are in the run records of the top's buffers, clock tree, SRAM clock
 lead and extraction, and of the head's chains by clock gate.
@@ -592,7 +603,7 @@ spares, where eight registers had fallen beyond the reach.
      - 42 on core_clk, 2 on hclk
      - 1,584
      - 177.1
-     - 7.7%
+     - 7.8%
      - eleven beside the softmax and one at the crossings in the north
        strip, two on hclk in the AHB strip, fourteen beside the input split
        in the west strip, ten beside the east merge, six beside the channel

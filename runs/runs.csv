@@ -145,3 +145,20 @@ eco-layout-3,tca_top,eco routing,65.6,,9.6,,0,76237.4,,13849,eco-1.rst
 eco-signoff-1,tca_top,sign-off,66.5,,10.0,,,76237.4,,13849,eco-1.rst
 record-1.6,tca_top-eco1,sign-off,66.5,,10.0,,0,76237.4,,13849,eco-1.rst
 release-1.6,all,sign-off,66.5,,10.0,,0,76237.4,51.9,13849,release-1.6.rst
+spares-base-1,tca_top,routing,41.9,,9.6,,,76237.4,,13664,spares.rst
+spares-layout-1,tca_head,routing,60.7,,14.1,,,12734.9,52.3,,spares.rst
+spares-layout-1,tca_top,routing,46.6,,1.4,,,76237.4,,,spares.rst
+spares-layout-2,tca_head,routing,106.9,,14.1,,,12734.9,52.5,,spares.rst
+spares-layout-2,tca_top,routing,83.5,,3.0,,,76237.4,,15009,spares.rst
+spares-slack-1,tca_head,sign-off,109.4,,14.1,,,12734.9,,,spares.rst
+spares-slack-1,tca_top,sign-off,76.3,,9.6,,,76237.4,,,spares.rst
+spares-layout-3,tca_top,placement,,,,,,76237.4,,,spares.rst
+spares-layout-4,tca_head,routing,102.1,,14.1,,,12734.9,52.5,13362,spares.rst
+spares-layout-4,tca_top,routing,105.8,,0.4,,,76237.4,,14987,spares.rst
+spares-slack-2,tca_head,sign-off,126.8,,14.1,,,12734.9,,13362,spares.rst
+spares-slack-2,tca_top,sign-off,105.7,,8.1,,,76237.4,,14987,spares.rst
+spares-signoff-1,tca_head,sign-off,126.8,,14.1,,,12734.9,52.5,13362,spares.rst
+spares-signoff-1,tca_top,sign-off,105.7,,8.1,,,76237.4,,14987,spares.rst
+spares-drc2-1,tca_head,sign-off drc seed 2,,,,,0,12734.9,,13362,release-1.7.rst
+spares-drc2-1,tca_top,sign-off drc seed 2,,,,,0,76237.4,,14987,release-1.7.rst
+release-1.7,all,sign-off,105.7,,8.1,,0,76237.4,52.5,14987,release-1.7.rst
