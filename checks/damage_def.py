@@ -237,6 +237,17 @@ def tap_spare(design, instance, pin):
     return ["spare ties", "spare isolation"]
 
 
+def wire_spare(design, instance, pin, net):
+    """Moves one input of a spare from its tie net onto a functional net."""
+    first, last, text = design.find("NETS", rf"\( {escaped(instance)} {re.escape(pin)} \)")
+    connection = f" ( {instance} {pin} )"
+    design.replace(first, last, text.replace(connection, "", 1))
+    head = f"- {net} "
+    first, last, target = design.find("NETS", re.escape(head))
+    design.replace(first, last, target.replace(head, head + connection.strip() + " ", 1))
+    return ["spare ties", "spare isolation"]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
@@ -257,6 +268,8 @@ def main():
     parser.add_argument("--remove-group", metavar="GROUP", help="drop a spare group with its ties and tie nets")
     parser.add_argument("--swap-spare", nargs=2, metavar=("INSTANCE", "MASTER"), help="give a spare another master")
     parser.add_argument("--tap-spare", nargs=2, metavar=("INSTANCE", "PIN"), help="put a spare's input on scan_en")
+    parser.add_argument("--wire-spare", nargs=3, metavar=("INSTANCE", "PIN", "NET"),
+                        help="put a spare's input on a functional net")
     parser.add_argument("--plan", default="flow/spares_plan.tcl", help="the spare plan, for the reach")
     options = parser.parse_args()
 
@@ -294,6 +307,8 @@ def main():
         expected += swap_spare(design, *options.swap_spare)
     if options.tap_spare:
         expected += tap_spare(design, *options.tap_spare)
+    if options.wire_spare:
+        expected += wire_spare(design, *options.wire_spare)
     if not expected:
         sys.exit("damage_def: no damage asked for")
 

@@ -891,6 +891,51 @@ report [expr {$registers > 0 && [llength $beyond] == 0 && [llength $unclocked] =
     "$registers registers on {[lsort -unique $register_domains]}, worst $worst_text um (at most $spare_reach_um),\
  [llength $beyond] beyond reach, [llength $unclocked] with no clock port [lrange [concat $unclocked $beyond] 0 3]"
 
+# USED SPARES
+# A metal-only ECO lists the spares that it wires (SPARES_USED). Each must
+# drive a functional net, with every input on a functional net or still on
+# a tie net of its group. Every other spare is judged below as tied.
+set spares_used [expr {[info exists ::env(SPARES_USED)] ? [regexp -all -inline {\S+} $::env(SPARES_USED)] : {}}]
+set used_problems {}
+foreach name $spares_used {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![dict exists $planned $name]} {
+        lappend used_problems "$name is not a spare of the plan"
+        continue
+    }
+    lassign [dict get $planned $name] group kind cell
+    if {$kind in {tie dff}} {
+        lappend used_problems "$name is a $kind"
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[is_supply $iterm]} {
+            continue
+        }
+        set pin "$name/[[$iterm getMTerm] getName]"
+        if {$net eq "NULL"} {
+            lappend used_problems "$pin is open"
+            continue
+        }
+        set others [lmap other [$net getITerms] {
+            if {$other eq $iterm || [string match spare_* [[$other getInst] getName]]} {
+                continue
+            }
+            [$other getInst] getName
+        }]
+        if {[$iterm isOutputSignal] && [llength $others] == 0} {
+            lappend used_problems "$pin drives no functional cell"
+        } elseif {[$iterm isInputSignal] && [llength $others] == 0
+                  && ![string match spare_${group}_tie_*_low [$net getName]]} {
+            lappend used_problems "$pin on [$net getName], neither functional nor its group's tie"
+        }
+    }
+}
+report [expr {[llength $used_problems] == 0}] "spare use" \
+    "[llength $spares_used] spares listed as used {$spares_used}, [llength $used_problems] problems\
+ [lrange $used_problems 0 3]"
+
 # TIES AND CLOCKS
 set tie_problems {}
 set tie_nets 0
@@ -898,7 +943,7 @@ set clocked 0
 dict for {name entry} $planned {
     lassign $entry group kind cell
     set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
+    if {$inst eq "NULL" || $name in $spares_used} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -968,6 +1013,9 @@ report [expr {[llength $tie_problems] == 0}] "spare ties" \
 set shared {}
 set spare_nets [dict create]
 foreach inst $spare_insts {
+    if {[$inst getName] in $spares_used} {
+        continue
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [is_supply $iterm]} {
