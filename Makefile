@@ -140,6 +140,7 @@ tca_top_SUPPLY_LAYER := M9
 views-top: build/tca_top/stamps/views.done
 
 include tools/flow.mk
+include tools/eco.mk
 
 # SPARE PICTURES
 # The routed level with its spare cells (green, flip-flops magenta) and
@@ -329,10 +330,10 @@ check-power:
 # Steps that read the placed head run only when its placement passed, since
 # the build folder may still hold an older one.
 CI_THREADS ?= 8
-CI_STEPS := ci-model ci-bench-head ci-bench-top ci-unit-regs check-x check-latency place-head
+CI_STEPS := ci-model ci-bench-head ci-bench-top ci-unit-regs ci-bench-eco ci-unit-eco check-x check-latency place-head
 CI_PLACED_STEPS := check-flow-gate check-equivalence-head ci-early-head ci-early-top check-floorplan-head check-floorplan-selftest
 
-.PHONY: ci ci-model ci-bench-head ci-bench-top ci-unit-regs ci-early-head ci-early-top
+.PHONY: ci ci-model ci-bench-head ci-bench-top ci-unit-regs ci-bench-eco ci-unit-eco ci-early-head ci-early-top
 
 ci-model:
 	python3 -m pytest -q tests/
@@ -346,6 +347,13 @@ ci-bench-top:
 # The register file's unit bench
 ci-unit-regs:
 	tests/unit/regs/run.sh
+
+# The ECO's testbench on the patched RTL, and the patched unit bench
+ci-bench-eco: build/eco/stamps/src.done
+	signoff run signoff/tca_top_eco.toml -j $(CI_THREADS) --only lock,design,bench,mutants,coverage --out build/ci/tca_top_eco-bench
+
+ci-unit-eco: build/eco/stamps/src.done
+	build/eco/src/tests/unit/regs/run.sh
 
 ci-early-head: build/tca_head/stamps/place.done
 	signoff run signoff/tca_head.toml -j $(CI_THREADS) --early build/tca_head/results/3_place.def --out build/ci/tca_head-early
@@ -427,27 +435,115 @@ check-floorplan-final-top:
 	@$(call require,build/tca_top/results/6_final.def build/tca_head/views/tca_head.lef)
 	@$(call show_check,$(call floorplan_check,tca_top,build/tca_top/results/6_final.def),build/checks/floorplan_final_tca_top.log)
 
+# CHECKS OF THE ECO
+# The shipping top is the ECO's, so the own checks of the routed top run on
+# its layout as well, with the patched RTL and testbench. The flat and power
+# checks read each level from a tree in which the top is the ECO's. The
+# floorplan check takes the spares that the patch uses as used.
+ECO_FLAT := build/eco/flat
+ECO_OWN_RTL = $(addprefix build/eco/src/,$(OWN_RTL))
+ECO_USED_SPARES = $$(awk 'NR > 1 {print $$1}' build/eco/reports/eco_spares.txt)
+
+$(ECO_FLAT)/tree.done: build/eco/stamps/layout.done
+	rm -rf $(ECO_FLAT)
+	mkdir -p $(ECO_FLAT)/tca_top $(ECO_FLAT)/tca_head
+	ln -s $(call abs,build/eco/results) $(ECO_FLAT)/tca_top/results
+	ln -s $(call abs,build/tca_head/results) $(ECO_FLAT)/tca_head/results
+	touch $@
+
+.PHONY: check-scan-eco check-x-eco check-vt-eco check-floorplan-final-eco check-floorplan-eco-selftest
+.PHONY: check-flat-eco check-power-eco check-layers-eco check-masks-eco
+
+check-scan-eco:
+	@$(call require,build/eco/results/6_final.v build/tca_head/results/6_final.v)
+	@python3 checks/scan_shift.py --level tca_top --netlist build/eco/results/6_final.v \
+	  --block tca_head=build/tca_head/results/6_final.v \
+	  $(addprefix --lib ,$(SLOW_CELL_LIBS)) $(addprefix --model ,$(SCAN_MODELS)) --clock core_clk --clock hclk \
+	  --out build/checks/scan/tca_top_eco --simulate tools/simulate.sh
+
+check-x-eco: build/eco/stamps/src.done
+	@XCHECK_RTL="$(ECO_OWN_RTL)" XCHECK_OUT=build/checks/xcheck_eco tools/xcheck.sh
+
+check-vt-eco:
+	@python3 checks/vt_share.py --limit-pct $(SLVT_LIMIT_PCT) \
+	  $(addprefix --lef ,$(call check_lefs,tca_top) $(foreach m,$(tca_head_MACROS),$(KIT)/lef/$(m).lef)) \
+	  build/tca_head/results/6_final.def build/eco/results/6_final.def
+
+check-floorplan-final-eco:
+	@mkdir -p build/checks
+	@$(call require,build/eco/results/6_final.def build/eco/reports/eco_spares.txt build/tca_head/views/tca_head.lef)
+	@$(call show_check,SPARES_USED="$(ECO_USED_SPARES)" $(call floorplan_check,tca_top,build/eco/results/6_final.def),build/checks/floorplan_final_tca_top_eco.log)
+
+# The check must fail on the ECO's DEF with one more spare wired, which the
+# patch does not list.
+check-floorplan-eco-selftest:
+	@mkdir -p build/checks
+	@$(call require,build/eco/results/6_final.def build/eco/reports/eco_spares.txt build/tca_head/views/tca_head.lef)
+	python3 checks/damage_def.py build/eco/results/6_final.def build/checks/tca_top_eco_damaged.def \
+	  --wire-spare spare_t44_nand2_0 A _09424_ > build/checks/tca_top_eco_damaged.expect
+	@SPARES_USED="$(ECO_USED_SPARES)" $(call floorplan_check,tca_top,build/checks/tca_top_eco_damaged.def) \
+	  > build/checks/tca_top_eco_damaged.log 2>&1; \
+	  status=$$?; \
+	  grep '^FAIL ' build/checks/tca_top_eco_damaged.log; \
+	  if [ $$status -ne 1 ] || ! grep -q '^floorplan check of tca_top: [0-9]* failed' build/checks/tca_top_eco_damaged.log; then \
+	    echo "self-test: the check did not end with failures on the damaged DEF (exit $$status)"; \
+	    exit 1; \
+	  fi; \
+	  while read -r _ _ check; do \
+	    grep -q "^FAIL $$check" build/checks/tca_top_eco_damaged.log || { echo "self-test: no FAIL line for $$check"; exit 1; }; \
+	  done < build/checks/tca_top_eco_damaged.expect; \
+	  echo "self-test: the check fails on the spare that the patch does not list, as it must"
+
+check-flat-eco: $(ECO_FLAT)/tree.done
+	@$(MAKE) --no-print-directory check-flat FLAT_BUILD=$(ECO_FLAT) FLAT_DIR=build/checks/flat_eco
+
+check-power-eco: $(ECO_FLAT)/tree.done build/eco/stamps/src.done
+	@$(MAKE) --no-print-directory check-power POWER_DIR=build/checks/power_eco POWER_BUILD=$(ECO_FLAT) \
+	  POWER_BENCH=build/eco/src/tb/tca_tb.sv
+
+# Every net that the router changed is one that the patch touched, and
+# every change lies on the layers of the metal-only drop.
+check-layers-eco:
+	@$(call require,build/eco/results/6_final.def build/tca_top/results/6_final.def build/eco/reports/eco_nets.txt)
+	@python3 flow/eco_compare.py --start build/tca_top/results/6_final.def --eco build/eco/results/6_final.def \
+	  --touched build/eco/reports/eco_nets.txt --layers M1 V1 M2 V2 M3 V3 M4 V4 M5 \
+	  --output build/checks/eco_layers.txt
+
+# The masks that the metal-only drop changes, from the two GDS files. The
+# comparison needs the KLayout module of Python.
+PYTHON_EXE ?= python3
+
+check-masks-eco: build/eco/stamps/gds.done build/tca_top/stamps/gds.done
+	@mkdir -p build/checks
+	@$(PYTHON_EXE) flow/gds_layers.py --before build/tca_top/results/6_final.gds --after build/eco/results/6_final.gds \
+	  --layer-map $(KIT)/KLayout/asap7.lyp --allowed M1 V1 M2 V2 M3 V3 M4 V4 M5 --output build/checks/eco_masks.txt
+
 # SIGNOFF
 # Every level is rebuilt from the sources to GDS, signed off level by level,
 # and then held to the project's own checks, and the hand-off views are
 # gathered. Each step keeps its whole output in build/signoff/logs and shows
 # one line.
-SIGNOFF_BUILD := gds-head views-head gds-top views-top spare-images
-SIGNOFF_RUNS := signoff-head signoff-top
-SIGNOFF_CHECKS := check-scan check-x check-vt check-latency check-floorplan-final check-flat check-power
+SIGNOFF_BUILD := gds-head views-head gds-top views-top spare-images eco-gds eco-views
+SIGNOFF_RUNS := signoff-head signoff-top signoff-eco
+SIGNOFF_CHECKS := check-scan check-x check-vt check-latency check-floorplan-final check-flat check-power \
+  check-equivalence-eco check-layers-eco check-masks-eco check-scan-eco check-x-eco check-vt-eco check-floorplan-final-eco \
+  check-flat-eco check-power-eco check-floorplan-eco-selftest
 SIGNOFF_HANDOFF := handoff
 
 # The release bars: nothing may stand open. A run that moves the main figures
 # adds --record, and runs/signoff.csv is then committed from it.
 SIGNOFF_FLAGS ?= --release
 
-.PHONY: signoff signoff-head signoff-top
+.PHONY: signoff signoff-head signoff-top signoff-eco
 
 signoff-head:
 	signoff run signoff/tca_head.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/tca_head
 
 signoff-top:
 	signoff run signoff/tca_top.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/tca_top
+
+signoff-eco:
+	signoff run signoff/tca_top_eco.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/tca_top_eco
 
 signoff:
 	@mkdir -p build/signoff/logs
@@ -472,7 +568,15 @@ HANDOFF := build/handoff
 
 .PHONY: handoff ir-maps
 
-ir-maps: doc/images/tca_head_ir.png doc/images/tca_top_ir.png
+ir-maps: doc/images/tca_head_ir.png doc/images/tca_top_ir.png doc/images/tca_top_eco_ir.png
+
+build/signoff/tca_top_eco_outlines.csv: build/eco/stamps/layout.done build/tca_head/stamps/views.done
+	python3 flow/macro_outlines.py --def build/eco/results/6_final.def \
+	  $(foreach m,$(tca_top_MACROS),--lef $(KIT)/lef/$(m).lef) --lef build/tca_head/views/tca_head.lef --output $@
+
+doc/images/tca_top_eco_ir.png: build/signoff/tca_top_eco/ir/VDD.voltage.csv build/signoff/tca_top_eco/ir/VSS.voltage.csv build/signoff/tca_top_eco_outlines.csv
+	python3 flow/ir_map.py --vdd build/signoff/tca_top_eco/ir/VDD.voltage.csv --vss build/signoff/tca_top_eco/ir/VSS.voltage.csv \
+	  --macros build/signoff/tca_top_eco_outlines.csv --supply 0.7 --limit-pct 2.04 --output $@
 
 build/signoff/tca_head_outlines.csv: build/tca_head/stamps/final.done
 	python3 flow/macro_outlines.py --def build/tca_head/results/6_final.def \
@@ -491,11 +595,13 @@ doc/images/tca_top_ir.png: build/signoff/tca_top/ir/VDD.voltage.csv build/signof
 	  --macros build/signoff/tca_top_outlines.csv --supply 0.7 --limit-pct 2.04 --output $@
 
 HANDOFF_FROM_tca_head := build/tca_head
-HANDOFF_FROM_tca_top := build/tca_top
+# The shipping top is ECO 2's (build/eco). Release 1.7's top views are
+# still built by views-top.
+HANDOFF_FROM_tca_top := build/eco
 HANDOFF_IR_tca_head := doc/images/tca_head_ir.png
-HANDOFF_IR_tca_top := doc/images/tca_top_ir.png
+HANDOFF_IR_tca_top := doc/images/tca_top_eco_ir.png
 
-handoff: gds-head views-head gds-top views-top ir-maps
+handoff: gds-head views-head eco-gds eco-views ir-maps
 	@$(foreach level,$(LEVELS),\
 	  mkdir -p $(HANDOFF)/$(level) && \
 	  cp $(HANDOFF_FROM_$(level))/results/6_final.gds $(HANDOFF)/$(level)/$(level).gds && \
