@@ -155,15 +155,24 @@ check-equivalence-eco-selftest: build/tca_top/stamps/final.done $(ECO)/stamps/sy
 	  echo "self-test: the check finds the unpatched top different from the patched RTL, as it must"
 
 # PICTURES
-# openroad draws the ECO's top, and the box around the spares that it uses.
-doc/images/tca_top_eco_route.png doc/images/tca_top_eco_patch.png &: $(ECO)/stamps/layout.done flow/save_image_eco.tcl
+# openroad draws the ECO's top, and flow/eco_map.py the spares that it uses
+# with the wires of the nets that it touched (M2 red, M3 blue, M4 yellow,
+# M5 magenta).
+doc/images/tca_top_eco_route.png: $(ECO)/stamps/layout.done flow/save_image_eco.tcl
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(call abs,$(ECO)/results/6_final.def) \
 	  LEF_FILES="$(KIT_LEFS) $(foreach m,$(tca_top_MACROS),$(KIT)/lef/$(m).lef) $(call abs,$(call block_lefs,tca_top))" \
-	  IMAGE_FILE=$(call abs,doc/images/tca_top_eco_route.png) IMAGE_PATCH_FILE=$(call abs,doc/images/tca_top_eco_patch.png) \
-	  IMAGE_CELLS="$$(awk 'NR > 1 {print $$1}' $(ECO)/reports/eco_spares.txt)" \
-	  $(IMAGE_EXE) -exit -no_init $(call abs,flow/save_image_eco.tcl) > $(ECO)/logs/image.log 2>&1
-	grep '^patch box' $(ECO)/logs/image.log
+	  IMAGE_FILE=$(call abs,$@) $(IMAGE_EXE) -exit -no_init $(call abs,flow/save_image_eco.tcl) > $(ECO)/logs/image.log 2>&1
+
+doc/images/tca_top_eco_patch.png: $(ECO)/stamps/layout.done flow/eco_map.py flow/spare_map.py flow/ir_map.py
+	@mkdir -p doc/images
+	python3 flow/eco_map.py --def $(ECO)/results/6_final.def \
+	  $(foreach lef,$(KIT_LEFS) $(foreach m,$(tca_top_MACROS),$(KIT)/lef/$(m).lef) $(call block_lefs,tca_top),--lef $(lef)) \
+	  --spares $(ECO)/reports/eco_spares.txt --nets $(ECO)/reports/eco_nets.txt --output $@
+
+.PHONY: eco-images
+
+eco-images: doc/images/tca_top_eco_route.png doc/images/tca_top_eco_patch.png
 
 # DETOUR
 # The wires that each used spare adds, at the slow corner, beside the reach
