@@ -523,9 +523,9 @@ check-masks-eco: build/eco/stamps/gds.done build/tca_top/stamps/gds.done
 # and then held to the project's own checks, and the hand-off views are
 # gathered. Each step keeps its whole output in build/signoff/logs and shows
 # one line.
-SIGNOFF_BUILD := gds-head views-head gds-top views-top spare-images eco-gds eco-views
+SIGNOFF_BUILD := gds-head views-head gds-top views-top spare-images eco-gds eco-views eco-images
 SIGNOFF_RUNS := signoff-head signoff-top signoff-eco
-SIGNOFF_CHECKS := check-scan check-x check-vt check-latency check-floorplan-final check-flat check-power \
+SIGNOFF_CHECKS := check-scan check-x check-vt check-latency check-floorplan-final check-flat check-power eco-detour \
   check-equivalence-eco check-layers-eco check-masks-eco check-scan-eco check-x-eco check-vt-eco check-floorplan-final-eco \
   check-flat-eco check-power-eco check-floorplan-eco-selftest
 SIGNOFF_HANDOFF := handoff

@@ -426,14 +426,58 @@ A spare at the reach adds about 41 ps to the path that it joins, so a fix
 on a path with less slack than that needs a nearer group or a second
 spare as a repeater.
 
+Release 1.8 and ECO 2
+---------------------
+
+Release 1.8 ships ECO 2 as a metal-only drop on release 1.7's top: CTRL
+bit 2 (CLEAR_COUNTS) and ID version 3 (interface document, section
+Register map). Every cell, fill and tap cell stands as in release 1.7, and
+the head is release 1.7's. Four spare AO22x1 cells of the two hclk groups
+carry the change, each between the old driver of a net and its loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Drives
+     - Adds
+   * - ``spare_t38_mux2_0``
+     - ``_09374_``, the clear of TILES
+     - a write of CTRL with HWDATA[2] set
+   * - ``spare_t38_mux2_1``
+     - ``_09265_``, the clear of ORDER_ERRORS
+     - the same
+   * - ``spare_t44_mux2_0``
+     - ``_09310_``, the clear of DROPPED
+     - the same
+   * - ``spare_t44_mux2_1``
+     - ``_09583_``, the D input of HRDATA[8]
+     - a read of word 0 (ID)
+
+The drop changes these masks of the top, from a comparison of release
+1.7's and release 1.8's top GDS layer by layer (``make check-masks-eco``):
+V1, M2, V2, M3, V3, M4, V4 and M5. M1 and everything below it, and M6 to
+M9 with their cuts, are unchanged. The head's GDS is unchanged.
+
+Left for a later fix in the hclk domain, in groups t38 and t44 together:
+8 INVx1, 4 BUFx2, 12 NAND2x1, 12 NOR2x1, 6 AOI21x1, 6 OAI21x1, 4 XOR2x1 and
+8 DFFHQNx1. No AO22x1 is left there. The core_clk groups are untouched.
+
+The drop is not signed off: hclk setup at SS misses by 306.8 ps on the
+paths from HWDATA[2] through the counters' adders into the counters and
+HRDATA, which the spares cannot shorten (record ECO 2). Integration should
+not take it at the 2.0 ns hclk period with the AHB input budget of 1.0 ns.
+Release 1.7's top remains buildable from its tag and from ``make
+views-top``.
+
 Hand-off views
 --------------
 
 ``make signoff`` builds both levels from the committed sources and signs
 them off, and its last step, ``make handoff``, gathers the views in
 ``build/handoff/tca_head`` and ``build/handoff/tca_top``. In release 1.6
-the top's files were ECO 1's; from release 1.7 they are the top's own
-layout again:
+the top's files were ECO 1's, in release 1.7 the top's own layout, and in
+release 1.8 they are ECO 2's:
 
 .. list-table::
    :header-rows: 1

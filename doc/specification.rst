@@ -278,6 +278,15 @@ could take a source that keeps failing for a healthy one. Up to release
 1.5 (ID version 1) all three counters wrap. A clear written in the cycle of
 an update leaves that update's step.
 
+From release 1.8 (ECO 2, ID version 3) a write of CTRL with bit 2
+(CLEAR_COUNTS) set clears all three counters in the cycle of the write, as
+a write to each of them would, so one window of counts is the same for
+the three. The clear depends on HWDATA[2], so in that cycle the counters'
+next values, and the read mux that returns them, start from an input that
+arrives 1.0 ns into the 2.0 ns hclk period. Release 1.8 makes the change in
+metal on release 1.7's top with four spare cells, and that path misses
+setup at SS by 306.8 ps (record ECO 2).
+
 Resets
 ------
 
@@ -397,7 +406,9 @@ the top's SRAM clock trim again after each reroute, which takes one more
 feed pad out and puts two in front of SRAM buffers. Release 1.6 is ECO 1
 on release 1.5's routed top, which adds the 268 cells of the saturating
 counters' patch and changes nothing else. Release 1.7 takes ECO 1 into the
-RTL and adds the spare cells. Release 1.0 is commit
+RTL and adds the spare cells. Release 1.8 is ECO 2 on release 1.7's routed
+top, which rewires four spare cells in metal and changes no cell. Release
+1.0 is commit
 ``0a9f603``:
 
 .. list-table::
