@@ -587,6 +587,14 @@ the 888.8 ps period (44.4 ps), which leaves the worst path of either level,
 register must therefore lie within 25 um of a spare of each kind in a group
 of its own clock domain, measured between cell centres.
 
+ECO 2 (release 1.8) gave the first measurement of the model. Its four
+spares stand 10.2 to 20.7 um from the cells they join, and the routed
+wires of their detours add 0.7 to 2.5 ps at SS against the model's wire
+term of 0.8 to 3.0 ps. The model's larger term, the drivers charging the
+wire, lies in the cells' delays and was not separated (record ECO 2). ECO 2
+also showed the plan's limit: a change of a wide datapath's next state
+needs a select for every bit, and the two hclk groups hold only four AO22.
+
 The groups stand where the registers are densest. ``flow/spare_sites.py``
 picked the sites greedily from the placements of release 1.6: each new
 site covers the most registers not yet within 21 um of a site, so that 4

@@ -262,6 +262,34 @@ at the ID check. With more errors allowed, the saturate run also reads
 DROPPED wrapped (0x0004 where 0xfffb or 0xffff was due), and the unit bench
 fails 14,764 checks.
 
+ECO 2
+-----
+
+ECO 2 (release 1.8) adds CLEAR_COUNTS and ID version 3. Its testbench is
+release 1.7's with ``eco/clear/tb.patch`` applied in ``build/eco/src``,
+written from the interface document's new text. The run ``clear`` follows
+``zero`` in one simulation (``+test=zero +then=clear``), since sign-off
+allows twelve runs, and ``zero`` runs as before. It checks:
+
+- clears in mid-traffic, with the counters then equal to the events
+  caused after the clear;
+- a clear timed onto an update with ORDER_ERRORS at 0xFFFF, seen by a
+  nonzero read right behind it, each counter left at the update's step;
+- reads of each counter right behind the clearing write, and CTRL reading
+  bits 1:0 of that write with bit 2 as 0;
+- byte, halfword and doubleword writes of CTRL with bit 2 set, which get
+  ERROR and change nothing, and a word write with bit 2 clear;
+- a clearing write as the first transfer after hresetn.
+
+``eco/clear/unit.patch`` extends the register file's unit bench with
+clears in the cycle of an update at chosen steps (255, at 0xFFF0 and
+0xFFFF, TILES near the wrap), ERROR-size writes and a clear in the first
+cycle after hresetn. CI runs both on the patched RTL (``ci-bench-eco``
+with mutants and coverage, ``ci-unit-eco``). On release 1.7's RTL the unit
+bench fails 8,350 checks, and the ``clear`` run stops at its ID check,
+which comes first, so its other checks were not seen to fail on the
+unpatched RTL by themselves.
+
 Not checked by the bench
 ------------------------
 

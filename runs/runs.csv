@@ -162,3 +162,12 @@ spares-signoff-1,tca_top,sign-off,105.7,,8.1,,,76237.4,,14987,spares.rst
 spares-drc2-1,tca_head,sign-off drc seed 2,,,,,0,12734.9,,13362,release-1.7.rst
 spares-drc2-1,tca_top,sign-off drc seed 2,,,,,0,76237.4,,14987,release-1.7.rst
 release-1.7,all,sign-off,105.7,,8.1,,0,76237.4,52.5,14987,release-1.7.rst
+eco2-patch-1,tca_top,eco patch (cones cut at carried nets),,,,,,,,,eco-2.rst
+eco2-patch-2,tca_top,eco patch (rectification; a clear on another's buffer),,,,,,,,,eco-2.rst
+eco2-patch-3,tca_top,eco patch (rectification; 4 AO22 spares),,,,,,,,,eco-2.rst
+eco2-layout-1,tca_top,eco route held to M4,,,,,12830,76237.4,,14987,eco-2.rst
+eco2-layout-2,tca_top,eco route (all touched nets rerouted),-314.9,,,,0,76237.4,,14987,eco-2.rst
+eco2-layout-3,tca_top,eco route (gained nets keep their wires),,,,,0,76237.4,,14987,eco-2.rst
+eco2-layout-4,tca_top,eco route,-314.9,,,,0,76237.4,,14987,eco-2.rst
+eco2-signoff-1,tca_top,eco sign-off,-306.8,-8230,8.1,,0,76237.4,,14987,eco-2.rst
+eco2-signoff-2,tca_top,eco sign-off (--record),-306.8,-8230,8.1,,0,76237.4,,14987,eco-2.rst
