@@ -103,7 +103,8 @@ BUFx2_ASAP7_75t_L and loaded with 4 fF.
 
 In shift every port has 3.0 ns in and out against its own clock.
 
-The Liberty views are timed with the level's own clock tree. Release 1.7
+The Liberty views are timed with the level's own clock tree. Release 1.8
+is commit ``eaa34ed`` (ECO 2 on release 1.7's top), release 1.7
 is commit ``f3e925c``, release 1.6 is
 ECO 1 on release 1.5, release 1.5 is commit ``be84314``, release 1.4 commit ``9d8a9c6``, release 1.3 commit
 ``aad6c29``, release 1.2 commit ``627a2fd``, release 1.1 commit
@@ -465,7 +466,10 @@ Left for a later fix in the hclk domain, in groups t38 and t44 together:
 
 The drop is not signed off: hclk setup at SS misses by 306.8 ps on the
 paths from HWDATA[2] through the counters' adders into the counters and
-HRDATA, which the spares cannot shorten (record ECO 2). Integration should
+HRDATA, which the spares cannot shorten (record ECO 2). Release 1.8's
+``make signoff`` (record Release 1.8) fails ECO 2's configuration under the
+release bars on that item alone, and the flat timing of the ECO top on the
+same path. Integration should
 not take it at the 2.0 ns hclk period with the AHB input budget of 1.0 ns.
 Release 1.7's top remains buildable from its tag and from ``make
 views-top``.

@@ -254,6 +254,15 @@ make this change in metal. This is an estimate from the logic, not a
 built patch. The item stands in ``signoff/pending`` under
 ``tca_top_eco:slack`` with that figure.
 
+A lower bound, by reasoning from the spare mix and not from a built patch,
+gives the same answer. Each of the 35 missing counter bits is a different
+sum bit, so the late clear has to enter each bit's cone through a new gate
+of its own behind the adder. All four AO22x1 of the hclk groups already
+carry the patch, and the mix has no AND gate, so each such gate takes a
+NAND2 or NOR2 with an inverter: at least 70 gates for the counter bits
+alone, against the 52 combinational spares left in the two hclk groups,
+before HRDATA's 16 bits and the fanout of the clear are counted.
+
 Every other timing figure holds. Slack by clock, from one timing script
 run by hand on both layouts with the flow's extraction (so the figures are
 the flow's, not sign-off's, and are for comparison):

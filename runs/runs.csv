@@ -171,3 +171,5 @@ eco2-layout-3,tca_top,eco route (gained nets keep their wires),,,,,0,76237.4,,14
 eco2-layout-4,tca_top,eco route,-314.9,,,,0,76237.4,,14987,eco-2.rst
 eco2-signoff-1,tca_top,eco sign-off,-306.8,-8230,8.1,,0,76237.4,,14987,eco-2.rst
 eco2-signoff-2,tca_top,eco sign-off (--record),-306.8,-8230,8.1,,0,76237.4,,14987,eco-2.rst
+release-1.8,all,sign-off (ECO 2 top),-306.8,-8230,8.1,,0,76237.4,,14987,release-1.8.rst
+ci-1.8,all,ci (fresh clone; 15 passed),,,,,,,,,release-1.8.rst
