@@ -254,14 +254,38 @@ make this change in metal. This is an estimate from the logic, not a
 built patch. The item stands in ``signoff/pending`` under
 ``tca_top_eco:slack`` with that figure.
 
-A lower bound, by reasoning from the spare mix and not from a built patch,
-gives the same answer. Each of the 35 missing counter bits is a different
-sum bit, so the late clear has to enter each bit's cone through a new gate
-of its own behind the adder. All four AO22x1 of the hclk groups already
-carry the patch, and the mix has no AND gate, so each such gate takes a
-NAND2 or NOR2 with an inverter: at least 70 gates for the counter bits
-alone, against the 52 combinational spares left in the two hclk groups,
-before HRDATA's 16 bits and the fanout of the clear are counted.
+A cheaper structure was then looked for in the routed netlist (read by a
+script in a scratch folder, not committed; no patch was built or proved).
+Flow timing of ECO 2 at SS lists the 51 missing endpoints: HRDATA[15:0],
+all 16 bits of DROPPED and of ORDER_ERRORS (their saturation takes the
+carry out of bit 15), and TILES[15:13]. The cheapest repair found keeps
+the late clear out of the adders altogether:
+
+- HRDATA needs no gate: its read mux takes each counter's next value from
+  the net ahead of the counter's last gate (for example ``_09622_`` into
+  HRDATA[12]'s AO221), and that input can be moved to the counter's D net.
+- The high byte of each counter clears to 0, since a step is at most 255.
+  Every bit of DROPPED and ORDER_ERRORS and TILES[15:13], 35 bits, ends in
+  an AND2 or NOR2 whose other input is a shared reset net (``net1644``,
+  ``net1643``, ``net1884``), which a net that also carries the clear could
+  replace without a gate per bit. TILES[12:0] end in an AND2 or NOR2 of
+  two other nets, which were not traced.
+- The low byte takes the step when cleared, so each of its 24 bits needs a
+  select of its own. One AO22x1 makes a select; every other kind in the
+  mix needs two gates or more (AOI21 or OAI21 or XOR2 with a NAND2, NOR2
+  or INV; three NAND2 or NOR2).
+
+Undoing the clear part of ECO 2 gives back three AO22x1, so the two hclk
+groups hold 55 combinational spares. Matched kind by kind, they make at
+most 24 selects, which leaves one NOR2x1 and four BUFx2 for the clear's
+decode, its complements and its fanout to 24 selects and the high
+bytes' last gates: a few
+gates short, and that is before the reach of each select and the
+complement nets that some forms need were checked. One more hclk group,
+or about 20 AO22x1 in place of NAND2x1 and NOR2x1 in the two groups, would
+have held this structure. This is our count from the netlist, not a
+built patch, and it does not change the conclusion that the change
+cannot be made within the spares.
 
 Every other timing figure holds. Slack by clock, from one timing script
 run by hand on both layouts with the flow's extraction (so the figures are

@@ -196,9 +196,10 @@ What was not run
   windows and 157 of the top's 784 on both tops. No second draw was run on
   ECO 2's top, so the windows outside that draw were not read there; the
   head's and release 1.7's top's second draw is that of release 1.7.
-- Nothing was repaired: the hclk miss needs about 94 select gates (at
-  least 70 by the lower bound in the record ECO 2) where the hclk groups
-  have 52 spares left, and no cell may be added.
+- Nothing was repaired: the hclk miss needs about 94 select gates, or 24
+  selects and their control in the cheapest structure found (record ECO
+  2), where the hclk groups have 52 spares left (55 with the clear
+  undone), and no cell may be added.
 - ECO 2's rows of ``runs/signoff.csv`` were renewed in a run of their own,
   eco2-signoff-2 with ``--record``, before this run; tca_head's and
   tca_top's rows are spares-signoff-1's, since their layouts did not
