@@ -193,8 +193,13 @@ What was not run
 ----------------
 
 - Sign-off's DRC read its default draw on each level: 36 of the head's 143
-  windows and 157 of the top's 784 on both tops. No second draw was run on
-  ECO 2's top, so the windows outside that draw were not read there; the
+  windows and 157 of the top's 784 on both tops. A second draw on ECO 2's
+  top, run eco2-drc2-1 (``signoff run signoff/tca_top_eco.toml --only drc
+  --seed 2`` on this run's layout, its own ``--out``), passed in 867 s::
+
+      PASS  drc          3 of 3 items passed, 867 s
+
+  So at most 314 of ECO 2's windows were read, and the rest were not. The
   head's and release 1.7's top's second draw is that of release 1.7.
 - Nothing was repaired: the hclk miss needs about 94 select gates, or 24
   selects and their control in the cheapest structure found (record ECO

@@ -173,3 +173,4 @@ eco2-signoff-1,tca_top,eco sign-off,-306.8,-8230,8.1,,0,76237.4,,14987,eco-2.rst
 eco2-signoff-2,tca_top,eco sign-off (--record),-306.8,-8230,8.1,,0,76237.4,,14987,eco-2.rst
 release-1.8,all,sign-off (ECO 2 top),-306.8,-8230,8.1,,0,76237.4,,14987,release-1.8.rst
 ci-1.8,all,ci (fresh clone; 15 passed),,,,,,,,,release-1.8.rst
+eco2-drc2-1,tca_top,sign-off drc seed 2 (ECO 2),,,,,0,76237.4,,14987,release-1.8.rst
