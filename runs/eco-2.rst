@@ -97,7 +97,8 @@ inputs of one pair on the old net, gives ``old | (a & b)``:
 - ``_09583_`` is the D input of HRDATA[8] and gains ``_09256_ & _09677_``,
   a read access with the address of ID, for version 3.
 
-eqcheck proves the ECO's routed netlist equal to the patched RTL in
+The equivalence checker (``tools/README.rst``) proves the ECO's routed
+netlist equal to the patched RTL in
 functional mode (``make check-equivalence-eco``, verdict EQUIVALENT, exit
 0), and fails on release 1.7's routed top against the same RTL, as it must
 (``make check-equivalence-eco-selftest``, exit 1). Sign-off's equiv and
@@ -188,10 +189,10 @@ and M7. The drop is held to M1 to M5 and V1 to V4.
      - eco2-layout-3 with the script cleaned up
      - the ECO; the same DEF (MD5 ``0e2374e1``) in two runs
 
-The script's own lines::
+The script's own lines, with the router's count of violations left
+(0) between them (``tools/excerpts/eco2.txt``)::
 
     patch: 4 spares used, 14 nets to route
-    [INFO DRT-0199]   Number of violations = 0.
     patch nets over an electrical limit: 0
 
 ``make check-layers-eco`` compares the DEFs net by net::

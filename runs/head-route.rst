@@ -87,11 +87,10 @@ paths into the bank write registers, whose input delay is at least 0.
 Global routing added 242 more.
 
 Global routing ended with no overflow on any layer. Its fullest spot was
-at the mouth of the east passage, as at placement:
-
-.. code-block:: text
-
-   [INFO GRT-9011] Tightest area (68.4, 83.2) (70.7, 85.5) um: 101% of what detailed routing can fill; 0.0% of the die is above 100%.
+at the mouth of the east passage, as at placement: the window from (68.4,
+83.2) to (70.7, 85.5) um at 101% of what detailed routing can fill, with
+none of the die above 100% (the router's line is in
+``tools/excerpts/tca_head.txt``, head-route-1).
 
 At global route the worst setup slack was +47.4 ps (shortest period
 841.4 ps). Detailed routing went from 767 violations to none in six

@@ -163,7 +163,6 @@ traced.
 
 ECO 2's own checks::
 
-    Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
     nets rerouted: 14, of which the patch touched 14
     nets the router moved that the patch did not touch: none
     PASS layers: every change is on a touched net and on M1 V1 M2 V2 M3 V3 M4 V4 M5
@@ -174,8 +173,10 @@ ECO 2's own checks::
     PASS spare isolation        176 nets of 1584 spare cells, 0 pins on nets shared with other cells or ports
     PASS tca_top: typical workload 27.50 mW, power virus 27.84 mW, ratio 1.01
 
-The equivalence line is eqcheck's on the ECO netlist against the patched
-RTL in functional mode. Scan shift passed on the top's five chains of
+``make check-equivalence-eco`` passed: the equivalence checker found the
+ECO netlist equivalent to the patched RTL in functional mode (scan_en held
+at 0), exit 0; its verdict line from this run is in
+``tools/excerpts/eco2.txt``. Scan shift passed on the top's five chains of
 ECO 2, the four-state check and the SLVT share (5.72% at the top) as on
 release 1.7. The floorplan self-test wired one more spare input
 (``spare_t44_nand2_0/A``) onto a functional net, and the check failed on

@@ -55,16 +55,13 @@ Cells by stage
 
 With 94 remapped cells and 107 tie cells the final count is the 26,308 of
 the release. Nearly all slew buffers and 5,521 of the hold buffers come in at
-the global-route stage. Its log shows why::
-
-    [INFO RSZ-9914] 3324 nets meet their limits too narrowly for what routing may add.
-    [INFO RSZ-9972] Found 3679 net(s) into or over blocks that need sharper edges.
-    [INFO RSZ-0038] Inserted 7472 buffers in 7224 nets.
-    [INFO RSZ-0059] Removed 4893 buffers.
-    [INFO RSZ-0051] Resized 6138 instances: 1178 up, 0 up match, 1735 down, 3225 VT
-    [INFO RSZ-0046] Found 1543 endpoints with hold violations.
-    [INFO RSZ-0032] Inserted 6416 hold buffers.
-    [WARNING RSZ-0508] Max buffer count reached: hold repair stopped after inserting 6416 buffers
+the global-route stage. Its log (``tools/excerpts/tca_top.txt``,
+top-causes-1) shows why: the repair found 3,324 nets that meet their
+limits too narrowly for what routing may add and 3,679 nets into or over
+blocks, inserted 7,472 buffers in 7,224 nets, removed 4,893 buffers,
+resized 6,138 instances (1,178 up, 1,735 down, 3,225 to another threshold
+voltage), found 1,543 endpoints with hold violations and inserted 6,416
+hold buffers, where it reached its buffer limit and stopped.
 
 The 7,472 buffers are the router's cures against crosstalk from neighbouring
 wires, on nets that meet every slew and capacitance limit. No limit of the
