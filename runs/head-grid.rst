@@ -6,13 +6,10 @@ Q bank end at the halo of the first attention store, at x = 20.74 um, and
 the four regular M5 strap pairs over x = 0 to 20.74 um all lie over Q or
 its halo. Those rows, with Q's own supply pins, were joined only to those
 straps, which never cross a rail of the lane array. The layout tool's grid
-check reported it when the grid was built on head-place-4's floorplan:
-
-.. code-block:: text
-
-   [WARNING PSM-9098] Cut off from the main part of net VDD: 1 part(s) with
-   114 cell and 1 block pins. The largest: (0.000, -0.009) - (20.736, 101.529) um,
-   114 cell and 1 block pins (first u_banks.u_bank_q.u_macro/VDD), with a port.
+check reported it when the grid was built on head-place-4's floorplan: one
+part of VDD, from (0.000, -0.009) to (20.736, 101.529) um with 114 cell
+pins and Q's block pin, was cut off from the main part of the net (the
+warning is in ``tools/excerpts/tca_head.txt``).
 
 The check found 807 unconnected rail shapes (PSM-0038) on the two nets, and
 the flow's final report stops on the same fault (PSM-0069) in

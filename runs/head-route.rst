@@ -73,11 +73,9 @@ Results of head-route-1
 -----------------------
 
 The tree builder reported 141 buffers and a skew of 9.2 ps in the slow
-corner's estimate:
-
-.. code-block:: text
-
-   [INFO CTS-0901]  Latency 239.6 - 248.8 ps, skew 9.2 ps, largest slew at a register 44.8 ps, wire 4972 um
+corner's estimate: latency 239.6 to 248.8 ps, the largest slew at a
+register 44.8 ps and 4,972 um of clock wire (its line is in
+``tools/excerpts/tca_head.txt``).
 
 The tree step's own report, written before the hook runs, gives -52.8 ps.
 With the constraints read again, 128 endpoints failed setup. Repair left

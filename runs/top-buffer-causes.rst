@@ -123,10 +123,10 @@ Clock tree
 
 The stock tree builder balanced the heads, by the insertion delay that their
 views give (256 ps at SS, 153 ps at FF), together with the top's 3,212
-registers, the 16 clock gates and the SRAMs. Its log reads::
-
-    [INFO CTS-0017]     Max level of the clock tree: 13.
-    [INFO CTS-0901]  Latency 280.5 - 693.9 ps, skew 413.4 ps, largest slew at a register 82.8 ps
+registers, the 16 clock gates and the SRAMs. Its log
+(``tools/excerpts/tca_top.txt``, top-causes-1) gives 13 levels at most,
+latency 280.5 to 693.9 ps, a skew of 413.4 ps and a largest slew at a
+register of 82.8 ps.
 
 Registers sit 11 to 15 levels below the port (free registers 11 to 12, gated
 ones 13 to 15), on a binary tree of ``BUFx4`` to ``BUFx12`` that spans the
