@@ -190,6 +190,18 @@ the virus in release 1.7.
 shipping top: GDS, LEF, Liberty and SPEF for SS, TT and FF, netlist, the
 SDC of each mode and the IR map at virus power.
 
+After the tag
+-------------
+
+After the tag, the functional placement report of both levels writes its
+endpoint list with ``report_checks -format end`` in place of a command that
+OpenROAD lacks (commit ``7c4a1d8``); nothing read the old table. That
+changes the placement stage's inputs, so make rebuilds from placement. In
+the project's checkout, ``make gds-head gds-top eco-gds`` on an empty
+``build/`` gave final DEFs of the head, the top and ECO 2 byte for byte
+those of run release-1.8 (MD5 ``71b9518e``, ``732314a7``, ``0e2374e1``).
+Sign-off was not run again on that rebuild.
+
 What was not run
 ----------------
 
