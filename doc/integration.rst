@@ -471,6 +471,12 @@ HRDATA, which the spares cannot shorten (record ECO 2). Release 1.8's
 release bars on that item alone, and the flat timing of the ECO top on the
 same path. Integration should
 not take it at the 2.0 ns hclk period with the AHB input budget of 1.0 ns.
+With the inputs still at 1.0 ns after the edge, the flow's timing of the
+ECO top at SS closes hclk at a period of 2.32 ns (+5.4 ps; 2.31 ns gives
+-4.6 ps), about 431 MHz. The flow reads this path 7.8 ps worse than
+sign-off. These are runs eco2-period-1 and eco2-period-2, the functional
+SDC with only the hclk period raised, timed by hand on the layout of run
+release-1.8; sign-off was not run at those periods.
 Release 1.7's top remains buildable from its tag and from ``make
 views-top``.
 

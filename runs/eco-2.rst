@@ -255,6 +255,13 @@ make this change in metal. This is an estimate from the logic, not a
 built patch. The item stands in ``signoff/pending`` under
 ``tca_top_eco:slack`` with that figure.
 
+With the AHB inputs still 1.0 ns after the edge, the path closes at SS
+with a longer hclk period: the flow's timing of the ECO layout of run
+release-1.8, with the functional SDC and only the hclk period raised,
+reads -4.6 ps at 2.31 ns (run eco2-period-1) and +5.4 ps at 2.32 ns (run
+eco2-period-2, 431 MHz). At 2.0 ns the same timing reads -314.6 ps,
+7.8 ps worse than sign-off. Sign-off was not run at those periods.
+
 A cheaper structure was then looked for in the routed netlist (read by a
 script in a scratch folder, not committed; no patch was built or proved).
 Flow timing of ECO 2 at SS lists the 51 missing endpoints: HRDATA[15:0],
