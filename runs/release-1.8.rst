@@ -193,14 +193,16 @@ SDC of each mode and the IR map at virus power.
 After the tag
 -------------
 
-After the tag, the functional placement report of both levels writes its
-endpoint list with ``report_checks -format end`` in place of a command that
-OpenROAD lacks (commit ``7c4a1d8``); nothing read the old table. That
-changes the placement stage's inputs, so make rebuilds from placement. In
-the project's checkout, ``make gds-head gds-top eco-gds`` on an empty
-``build/`` gave final DEFs of the head, the top and ECO 2 byte for byte
-those of run release-1.8 (MD5 ``71b9518e``, ``732314a7``, ``0e2374e1``).
-Sign-off was not run again on that rebuild.
+Release 1.7's flow scripts use one command that OpenROAD lacks: the
+functional placement report (``flow/report_func.tcl``) writes a table of
+failing paths that nothing reads, with a command of the layout tool's own.
+A change to ``report_checks -format end`` was made after the tag (commit
+``7c4a1d8``); rebuilt from placement in the project's checkout, the final
+DEFs of the head, the top and ECO 2 were byte for byte those of run
+release-1.8 (MD5 ``71b9518e``, ``732314a7``, ``0e2374e1``). Since ECO 2
+keeps release 1.7's flow scripts unedited, the change was undone
+(``98dc757``), and the command stays, listed as open, until that freeze
+is lifted.
 
 What was not run
 ----------------
