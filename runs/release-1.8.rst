@@ -201,7 +201,7 @@ A change to ``report_checks -format end`` was made after the tag (commit
 DEFs of the head, the top and ECO 2 were byte for byte those of run
 release-1.8 (MD5 ``71b9518e``, ``732314a7``, ``0e2374e1``). Since ECO 2
 keeps release 1.7's flow scripts unedited, the change was undone
-(``98dc757``), and the command stays, listed as open, until that freeze
+(``dc14e8b``), and the command stays, listed as open, until that freeze
 is lifted.
 
 What was not run
