@@ -176,3 +176,4 @@ ci-1.8,all,ci (fresh clone; 15 passed),,,,,,,,,release-1.8.rst
 eco2-drc2-1,tca_top,sign-off drc seed 2 (ECO 2),,,,,0,76237.4,,14987,release-1.8.rst
 eco2-period-1,tca_top,flow timing of ECO 2 at SS with hclk at 2.31 ns,-4.6,,,,,76237.4,,14987,eco-2.rst
 eco2-period-2,tca_top,flow timing of ECO 2 at SS with hclk at 2.32 ns,5.4,,,,,76237.4,,14987,eco-2.rst
+ci-1.8-2,all,ci (fresh clone of 5d061d3; 15 passed),,,,,,,,,release-1.8.rst
