@@ -135,6 +135,10 @@ ci-bench-top 278 s), the patched testbench on ECO 2's patched RTL
 (ci-bench-eco, 326 s), the register file's unit bench and its ECO 2
 version (15 s and 30 s), and the checks listed in the README.
 
+CI ran again from a fresh clone of ``5d061d3``, the last commit that the
+records before it name, with an empty HOME: ``15 passed, 0 failed``,
+1,018 s by its steps and 16 min 59 s wall time (run ci-1.8-2).
+
 Own checks
 ----------
 
