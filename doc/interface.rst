@@ -334,14 +334,13 @@ read-only registers are ignored. Bits not named in the table read 0.
    * - 0x000
      - ID
      - RO
-     - 0x7CA0_03nn
+     - 0x7CA0_04nn
      - [7:0] LANES, [15:8] version, [31:16] 0x7CA0
    * - 0x004
      - CTRL
      - RW
      - 0
-     - [0] ENABLE, [1] OVERRIDE, [2] CLEAR_COUNTS (write only, reads 0;
-       from release 1.8)
+     - [0] ENABLE, [1] OVERRIDE
    * - 0x008
      - PATTERN
      - RW
@@ -372,10 +371,19 @@ read-only registers are ignored. Bits not named in the table read 0.
      - RW, write clears
      - 0
      - [15:0] input beats dropped
+   * - 0x02C
+     - COUNTS_CLEAR
+     - WO
+     - 0
+     - a write of any value clears TILES, ORDER_ERRORS and DROPPED;
+       reads 0 (from release 1.9)
 
-The version field is 3 from release 1.8, 2 in releases 1.6 and 1.7, and
+The version field is 4 from release 1.9, 2 in releases 1.6 and 1.7, and
 1 up to release 1.5. Version 2 tells software how ORDER_ERRORS and DROPPED
-behave at the top of their range, and version 3 that CTRL has CLEAR_COUNTS.
+behave at the top of their range, and version 4 that COUNTS_CLEAR exists.
+Version 3 belongs to release 1.8, which made the one-write clear a bit of
+CTRL (CLEAR_COUNTS). That release is withdrawn, since its top misses hclk
+setup, and no released top reads version 3.
 
 The core delivers its counts to the registers in updates, each of which
 adds a step of 0 to 255 to every counter. TILES wraps at 2^16, since it is
@@ -391,22 +399,25 @@ A write that clears a counter in the same hclk cycle as an update leaves
 the counter at the update's step, because the clear is applied first. A
 read in the cycle right behind such a write already returns that value.
 
-From release 1.8 (version 3), a write of CTRL with bit 2 (CLEAR_COUNTS) set
-clears TILES, ORDER_ERRORS and DROPPED in the same hclk cycle, exactly as a
-write to each of them would:
+From release 1.9 (version 4), a word write of COUNTS_CLEAR clears TILES,
+ORDER_ERRORS and DROPPED in the same hclk cycle, exactly as a write to
+each of them would:
 
+- HWDATA is not used. Any value clears all three.
 - The clear is applied first to all three, so an update in the same cycle
   leaves its step in each counter (saturated where the counter saturates).
-- ENABLE and OVERRIDE take bits 0 and 1 of the same write, as for any write
-  of CTRL. Bit 2 is not stored and reads 0.
-- A write of CTRL with bit 2 clear changes no counter. A transfer that gets
-  the ERROR response (any size other than a word) clears nothing.
 - A read of a counter in the cycle right behind the clearing write returns
   the cleared value, or the step of an update in the same cycle.
+- A transfer of any size other than a word gets the ERROR response and
+  clears nothing. A read of COUNTS_CLEAR returns 0 and changes nothing.
+- A write of TILES, ORDER_ERRORS or DROPPED still clears that counter
+  alone.
+- CTRL is as in release 1.7: bit 2 is not stored and reads 0, and a write
+  of CTRL with bit 2 set clears no counter.
 
 Software measures a window by clearing the counters and reading them later.
 With three separate writes, updates arrive between them, so one counter can
 hold events that another has lost, and the counts of one window disagree by
-up to two updates' steps. One write of CTRL clears all three in the same
-cycle. Release 1.7 (version 2) has no CLEAR_COUNTS: there, bit 2 of a CTRL
-write is ignored.
+up to two updates' steps. One write of COUNTS_CLEAR clears all three in the
+same cycle. Release 1.7 (version 2) has no COUNTS_CLEAR, and 0x02C is
+unmapped there.
