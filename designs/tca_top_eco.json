@@ -71,7 +71,7 @@
       "+test=core_reset",
       "+test=hreset",
       "+test=resets_both",
-      "+test=zero +then=clear",
+      "+test=zero +then=counts_clear",
       "+test=norms",
       "+test=extremes",
       "+test=rounding",

@@ -1,43 +1,50 @@
 include = ["signoff/tca_top.limits.toml", "signoff/tca_top.common.toml"]
-name = "tca_top-eco2"
+name = "tca_top-eco3"
 design = "designs/tca_top_eco.json"
 
-# ECO 2 on the routed top of release 1.7: CLEAR_COUNTS in CTRL and ID
-# version 3, wired in metal on the hclk spare cells, from the patched copy
+# ECO 3 on the routed top of release 1.7: COUNTS_CLEAR at 0x02C and ID
+# version 4, wired in metal on the hclk spare cells, from the patched copy
 # of the RTL and testbench in build/eco/src.
 [files]
 synth = "build/eco/synth/results/1_synth.v"
 def = "build/eco/results/6_final.def"
 gds = "build/eco/results/6_final.gds"
 
-# The drop changes M1 to M5 and the cuts between them, the layers on which
-# the tie nets and the rewired nets ran in release 1.7 below the long input
-# nets' upper wires. On those layers only the nets that the patch touches
-# may differ, each for its own reason:
-# - _09374_, _09265_, _09310_: the clears of TILES, ORDER_ERRORS and
-#   DROPPED, now driven by a spare that adds CLEAR_COUNTS
-# - _09583_: the D input of HRDATA[8], now driven by a spare that adds ID
-#   version 3
-# - eco2_old_0 to eco2_old_3: the old drivers of those four nets, which now
-#   feed the spares
-# - _09424_ (write of CTRL), net148 (HWDATA[2] behind its input buffer),
-#   _09256_ (read access) and _09677_ (read of word 0): each gains a spare
-#   input
-# - spare_t38_tie_3_low, spare_t44_tie_3_low: the tie nets that the four
-#   spares' inputs left
+# Every routing and cut layer of the top's stack is held, so that a net that
+# the patch does not touch is unchanged everywhere. The excepted nets are
+# exempt on all of them; the project's layer and mask comparisons hold them
+# to the drop's layers, M1 to M5 and their cuts. The touched nets:
+# - eco3_decode0_0 to eco3_decode0_2: the decode of a write to word 0x00B,
+#   built of three spares from the registered write word
+# - _09374_, _09265_, _09310_: the clears of TILES, DROPPED and ORDER_ERRORS,
+#   now driven by a spare that adds the decode
+# - _09592_, _09606_: the D inputs of HRDATA[9] and HRDATA[10], now driven
+#   by spares that take ID version 4
+# - eco3_old_0 to eco3_old_4: the old drivers of those five nets, which now
+#   feed the spares, and eco3_n3_0 between the two spares of HRDATA[9]
+# - _09307_, _09259_, _03370_, _03371_ (the write word bits 0, 1, 8 and 9),
+#   _09264_ (a write of words 0x008 to 0x00B), _09256_ (a read access),
+#   _09422_ (an address decode of the read mux) and _09677_ (the D input of
+#   HRDATA[21], which only a read of ID sets): each gains a spare input and
+#   is routed again whole within the drop's layers, where it ran in
+#   release 1.7
+# - spare_t38_tie_3_low, spare_t44_tie_0_low to spare_t44_tie_3_low: the tie
+#   nets that the used spares' inputs left
 [frozen]
 start = "build/tca_top/results/6_final.def"
 keep = ["base_layers", "ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5"]
-except = ["_09374_", "_09265_", "_09310_", "_09583_", "eco2_old_0", "eco2_old_1", "eco2_old_2", "eco2_old_3",
-          "_09424_", "net148", "_09256_", "_09677_", "spare_t38_tie_3_low", "spare_t44_tie_3_low"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+except = ["eco3_decode0_0", "eco3_decode0_1", "eco3_decode0_2", "_09374_", "_09265_", "_09310_", "_09592_", "_09606_",
+          "eco3_old_0", "eco3_old_1", "eco3_old_2", "eco3_old_3", "eco3_old_4", "eco3_n3_0",
+          "_09307_", "_09259_", "_03370_", "_03371_", "_09264_", "_09256_", "_09422_", "_09677_",
+          "spare_t38_tie_3_low", "spare_t44_tie_0_low", "spare_t44_tie_1_low", "spare_t44_tie_2_low", "spare_t44_tie_3_low"]
 reason = "a metal-only ECO on the released routed top: every cell and every base layer stays as chip integration took them, and only the nets that the patch rewires change, each for the reason given above"
 
 # ECO GOALS
-# The patch rewires four spares and touches 14 nets: four rectified nets,
-# the four nets of their old drivers, four nets that gain a spare input and
-# two tie nets that lose one. The bound of 16 leaves two for neighbours
-# that the router may move.
+# The patch wires nine spares and touches 27 nets: four nets of its own,
+# five rectified nets with their five old drivers' nets, eight nets that
+# gain a spare input and five tie nets that lose one. The bound of 29 leaves
+# two for neighbours that the router may move.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -56,4 +63,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 16
+max = 29
