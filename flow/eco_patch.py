@@ -143,8 +143,10 @@ def read_netlist(path):
 
 # PATTERNS
 # Uniform patterns almost never address one register of the map, so the AHB
-# leaves are drawn from the register map: the address and the registered
-# write word name a mapped word nine times in ten, and a transfer is a valid
+# leaves are drawn from the register map of twelve words. The address and the
+# registered write word name a mapped word eight times in ten, a mapped word
+# with one bit flipped one time in ten, so that every term of an address
+# decode is seen to matter, and any word otherwise. A transfer is a valid
 # word access most of the time. The same leaf gets the same pattern in both
 # netlists.
 def packed(bits):
@@ -156,15 +158,17 @@ def bus_leaves(seed):
 
     def words(count):
         mapped = generator.integers(0, count, PATTERN_BITS)
+        near = mapped ^ (1 << generator.integers(0, 10, PATTERN_BITS))
         anywhere = generator.integers(0, 1024, PATTERN_BITS)
-        return numpy.where(generator.random(PATTERN_BITS) < 0.9, mapped, anywhere)
+        draw = generator.random(PATTERN_BITS)
+        return numpy.where(draw < 0.8, mapped, numpy.where(draw < 0.9, near, anywhere))
 
     def likely(probability):
         return generator.random(PATTERN_BITS) < probability
 
     leaves = {}
-    address = words(11)
-    written = words(11)
+    address = words(12)
+    written = words(12)
     size = numpy.where(likely(0.75), 2, generator.integers(0, 8, PATTERN_BITS))
     for bit in range(10):
         leaves[f"ahb_haddr[{bit + 2}]"] = packed((address >> bit) & 1)
@@ -410,6 +414,10 @@ SPARE_KINDS = {
 }
 
 
+def full_table(count):
+    return (1 << (1 << count)) - 1
+
+
 def truth_tables(count):
     size = 1 << count
     full = (1 << size) - 1
@@ -631,6 +639,7 @@ def main():
     parser.add_argument("--domain", default="hclk")
     parser.add_argument("--prefix", default="eco2_")
     parser.add_argument("--most", type=int, default=12, help="most rectified nets")
+    parser.add_argument("--most-decodes", type=int, default=2, help="most decodes built of spares")
     parser.add_argument("--output", required=True)
     parser.add_argument("--tcl", required=True, help="the same patch as Tcl lists, for the layout script")
     args = parser.parse_args()
@@ -670,6 +679,8 @@ def main():
     first_changed = list(changed)
     print(f"{len(changed)} registers change")
     rectified = []
+    decodes = []
+    extra_pool = []
     patched = set()
     while changed:
         if len(rectified) >= args.most:
@@ -687,12 +698,63 @@ def main():
                     for i, _ in routed.loads[n] if "Y" in routed.instances[i][1]}
         scoped = [r for r in registers if r in changed or r.startswith(tuple(args.scope))]
         pool = sorted((fan_in(routed, [routed.instances[r][1]["D"] for r in scoped], 8) | buffered)
-                      - patched)
+                      - patched) + extra_pool
         taken = None
         for _, _, net, need in options[:12]:
             taken = patcher_try(patcher, new, routed, net, need, available, pool)
             if taken:
                 break
+        if not taken and len(decodes) < args.most_decodes:
+            # A decode that the routed top lacks is built of spares first, from
+            # all its terms but the one that excludes most, and the net is
+            # then fitted over it.
+            # Register outputs are terms too, as the registered write word is.
+            register_outputs = sorted({n for p in pool if routed.leaf_key(p) is None
+                                       for n in routed.gate(p)[1].values()
+                                       if (routed.leaf_key(n) or ("",))[0] == "leaf"})
+            for _, _, net, need in options[:4]:
+                terms = decode_terms(routed, net, need, [n for n in pool + register_outputs
+                                                          if n != net and n not in need["order"]])
+                if not terms or len(terms) < 3:
+                    continue
+                inner = terms[1:]
+                variables, _ = truth_tables(len(inner))
+                table = full_table(len(inner))
+                for (_, polarity), variable in zip(inner, variables):
+                    table &= variable if polarity else ~variable
+                table &= full_table(len(inner))
+                # The AO22 cells are kept for the selects that follow.
+                plain = {kind: count for kind, count in available.items() if kind != "mux2"}
+                gates = map_to_spares(table, len(inner), plain, most=4) or map_to_spares(table, len(inner), available, most=4)
+                if not gates:
+                    continue
+                index = len(decodes)
+                outputs = [f"{args.prefix}decode{index}_{g}" for g in range(len(gates))]
+                wired = []
+                for g, (kind, pins) in enumerate(gates):
+                    connections = {}
+                    for gate_pin, source_pin in pins.items():
+                        if source_pin[0] == "in":
+                            connections[gate_pin] = inner[source_pin[1]][0]
+                        elif source_pin[0] == "gate":
+                            connections[gate_pin] = outputs[source_pin[1]]
+                        else:
+                            connections[gate_pin] = "1'b0"
+                    routed.instances[f"{args.prefix}decode{index}_{g}"] = (masters[kind], dict(connections, Y=outputs[g]))
+                    available[kind] -= 1
+                    wired.append({"kind": kind, "master": masters[kind], "inputs": connections, "output": outputs[g]})
+                routed.index()
+                decode_net = outputs[-1]
+                decodes.append({"net": decode_net, "terms": [f"{'' if p else '~'}{n}" for n, p in terms],
+                                "gates": wired})
+                extra_pool.append(decode_net)
+                print(f"decode {decode_net} = {' & '.join(decodes[-1]['terms'][1:])} "
+                      f"takes {' + '.join(g['kind'] for g in wired)}, for {net} with {decodes[-1]['terms'][0]}")
+                break
+            else:
+                decode_net = None
+            if decode_net:
+                continue
         if not taken:
             for _, _, net, need in options[:8]:
                 print(f"  tried {net}: fixes {len(need['fixed'])}, must be 0 on {bin(need['low']).count('1')} "
@@ -728,7 +790,7 @@ def main():
         changed = changed_registers()
 
     patch = {"patterns": PATTERN_BITS, "proofs": PROOFS, "changed_registers": first_changed,
-             "domain": args.domain, "groups": groups, "rectified": rectified}
+             "domain": args.domain, "groups": groups, "decodes": decodes, "rectified": rectified}
     with open(args.output, "w") as handle:
         json.dump(patch, handle, indent=1)
 
@@ -743,21 +805,51 @@ def main():
             instance, pin = item["driver"].rsplit("/", 1)
             handle.write("  " + braced([item["net"], instance, pin, item["old_net"]]) + "\n")
         handle.write("}\nset patch_gates {\n")
-        for item in rectified:
+        for item in decodes + rectified:
             for gate in item["gates"]:
                 inputs = [x for pair in gate["inputs"].items() for x in pair]
                 handle.write("  {" + " ".join([gate["kind"], gate["master"], "{" + gate["output"] + "}",
                                                braced(inputs)]) + "}\n")
         handle.write("}\n")
     used = {}
-    for item in rectified:
+    for item in decodes + rectified:
         for gate in item["gates"]:
             used[gate["kind"]] = used.get(gate["kind"], 0) + 1
-    print(f"patch: {len(first_changed)} changed registers, {len(rectified)} nets rectified, "
+    print(f"patch: {len(first_changed)} changed registers, {len(decodes)} decodes, {len(rectified)} nets rectified, "
           f"{sum(used.values())} spare gates ({', '.join(f'{k} {v}' for k, v in sorted(used.items()))}), "
           f"{PROOFS['run']} proofs run, {PROOFS['equal']} equal")
     for name in first_changed:
         print(f"  changed {name}")
+
+
+def decode_terms(routed, net, need, pool, most=5):
+    """Nets of a new decode that the net must take on, as (net, polarity) pairs.
+
+    Where the net must turn from 0 to 1, a decode is missing. Its terms are
+    nets that are constant on those patterns, taken greedily by how many of
+    the patterns where the net must stay 0 they exclude, until none is left."""
+    old = routed.value(net)
+    rise = need["high"] & ~old & MASK
+    if not rise:
+        return None
+    literals = []
+    for candidate in pool:
+        value = routed.value(candidate)
+        if value & rise == rise:
+            literals.append((candidate, 1, value))
+        elif value & rise == 0:
+            literals.append((candidate, 0, ~value & MASK))
+    remaining = need["low"] & ~old & MASK
+    chosen = []
+    while remaining:
+        if len(chosen) == most or not literals:
+            return None
+        best = max(literals, key=lambda literal: (bin(remaining & ~literal[2]).count("1"), literal[0]))
+        if not remaining & ~best[2]:
+            return None
+        chosen.append(best)
+        remaining &= best[2]
+    return [(name, polarity) for name, polarity, _ in chosen]
 
 
 def patcher_try(patcher, new, routed, net, need, available, pool):

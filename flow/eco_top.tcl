@@ -44,6 +44,24 @@ proc inst_by_name {name} {
     error "the routed database has no instance $name"
 }
 
+# Routing levels of a net's wires and vias
+proc wire_levels {net} {
+    set levels {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $levels
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL"} {
+            lappend levels [$layer getRoutingLevel]
+        }
+    }
+    return [lsort -unique -integer $levels]
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -56,8 +74,11 @@ proc distance_um {first second} {
 }
 
 # ROUTING LAYERS
-# The tie nets and the rewired nets ran on M2 to M5 in the release, with
-# their pin vias on M1, so global routing of the patch keeps to those.
+# The tie nets and every net that the patch joins ran on M2 to M4 in the
+# release, with their pin vias on M1, so global routing of the patch keeps
+# to those. The patch also joins the two hclk groups, about 10 um apart,
+# and the vertical tracks of M3 between them are taken, so the detailed
+# router lifts some of those links to M5, one layer above the guides.
 set_routing_layers -signal $::env(ECO_BOTTOM_LAYER)-$::env(ECO_TOP_LAYER)
 global_route -start_incremental
 
@@ -65,6 +86,7 @@ global_route -start_incremental
 # Each rectified net keeps its loads and its name. Its old driver moves to
 # a new net, which feeds the spare that now drives the rectified net.
 set touched [dict create]
+set created [dict create]
 set gained [dict create]
 set deferred {}
 set held {}
@@ -77,6 +99,7 @@ foreach item $patch_nets {
     $term connect $old
     dict set touched $net_name 1
     dict set touched $old_name 1
+    dict set created $old_name 1
 }
 
 # SPARES
@@ -94,9 +117,15 @@ foreach gate $patch_gates {
         if {$net_name eq "1'b0"} {
             continue
         }
+        # A net of the patch that no gate drives yet has no ends, and a
+        # spare counts only once the patch has taken it.
+        if {[catch {net_by_name $net_name}]} {
+            continue
+        }
         foreach term [[net_by_name $net_name] getITerms] {
-            if {![string match spare_* [[$term getInst] getName]]} {
-                lappend ends [list [[$term getInst] getName] [centre [$term getInst]]]
+            set end [[$term getInst] getName]
+            if {![string match spare_* $end] || [dict exists $used $end]} {
+                lappend ends [list $end [centre [$term getInst]]]
             }
         }
     }
@@ -144,12 +173,28 @@ foreach gate $patch_gates {
         lappend ties $tie
         $term disconnect
         dict set touched [$tie getName] 1
-        lappend deferred [list $term $net_name]
-        dict set gained $net_name 1
+        # A net of the release that runs above the drop's layers keeps its
+        # wires and gets its new pin after the global route. Any other net
+        # gets it now and is routed whole within the drop's layers.
+        set top_level [[[$block getTech] findLayer $::env(ECO_TOP_LAYER)] getRoutingLevel]
+        set input_net [net_by_name $net_name]
+        if {![dict exists $created $net_name] && [lindex [wire_levels $input_net] end] > $top_level} {
+            lappend deferred [list $term $net_name]
+            dict set gained $net_name 1
+        } else {
+            $term connect $input_net
+            dict set touched $net_name 1
+        }
     }
     set output_term [$best findITerm Y]
     if {[$output_term getNet] ne "NULL"} {
         error "$name/Y is already connected"
+    }
+    # A decode or an inner gate of the patch drives a net of its own.
+    if {[catch {net_by_name $output}]} {
+        odb::dbNet_create $block $output
+        dict set created $output 1
+        dict set touched $output 1
     }
     $output_term connect [net_by_name $output]
     lappend held $best {*}$ties
@@ -186,11 +231,12 @@ if {[llength [$block getInsts]] != [dict size $start_cells]} {
 }
 
 # ROUTING
-# The nets whose driver changed, the old drivers' nets and the tie nets lose
-# their wires and are routed again. A net that only gains a spare input
-# keeps its wires: its new pin joins it after the incremental global route,
-# so that the detailed router adds a branch and leaves the upper layers of
-# the long input nets as they are.
+# The nets whose driver changed, the old drivers' nets, the tie nets and the
+# nets that gain a spare input within the drop's layers lose their wires and
+# are routed again whole, with all their pins. A net that also runs above
+# those layers keeps its wires: its new pin joins it after the incremental
+# global route, so that the detailed router adds a branch and leaves the
+# upper wires as they are.
 foreach name [dict keys $touched] {
     set net [net_by_name $name]
     if {[$net getWire] ne "NULL"} {
@@ -240,8 +286,13 @@ report_checks -path_delay max -scenes slow -through $spare_pins -group_path_coun
     -fields {slew cap fanout} -digits 1 > $reports/eco_paths_setup.txt
 report_checks -path_delay min -scenes fast -through $spare_pins -group_path_count 8 \
     -fields {slew cap fanout} -digits 1 > $reports/eco_paths_hold.txt
-report_checks -path_delay max -scenes slow -from [get_ports ahb_hwdata[2]] -through $spare_pins \
-    -group_path_count 4 -fields {slew cap fanout} -digits 1 > $reports/eco_hwdata2.txt
+# The clear from the registered write decode through the counters and the
+# read mux, and the ID bits from the address
+set hrdata_inputs [get_pins -of_objects [get_cells u_ahb_regs.ahb_hrdata*] -filter "direction == input"]
+report_checks -path_delay max -scenes slow -from [get_cells u_ahb_regs.write_word*] -through $spare_pins \
+    -to $hrdata_inputs -group_path_count 4 -fields {slew cap fanout} -digits 1 > $reports/eco_decode_hrdata.txt
+report_checks -path_delay max -scenes slow -from [get_ports ahb_haddr*] -through $spare_pins \
+    -to $hrdata_inputs -group_path_count 4 -fields {slew cap fanout} -digits 1 > $reports/eco_haddr_hrdata.txt
 
 # Slew and capacitance of the touched nets
 set electrical [open $reports/eco_electrical.txt w]
