@@ -1,12 +1,12 @@
-# ECO 2 ON THE RELEASED TOP
+# ECO 3 ON THE RELEASED TOP
 # The patched RTL is synthesized as the top was, its patch is derived against
-# the routed top (flow/eco_patch.py), mapped onto the hclk spare cells
-# (flow/eco_spares.py), and wired by the layout script into a copy of the
-# routed top with metal and vias alone. Each stage takes in the stamp of the
+# the routed top and mapped onto the kinds of the hclk spare cells
+# (flow/eco_patch.py), and the layout script (flow/eco_top.tcl) wires it into
+# a copy of the routed top with metal and vias alone. Each stage takes in the stamp of the
 # one before and runs again only when a hash changes.
 ECO := build/eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/clear/*.patch))
+ECO_PATCHES := $(sort $(wildcard eco/counts_clear/*.patch))
 ECO_SOURCE_DIRS := rtl tb tests models model
 
 $(ECO)/stamps/src.hash: FORCE
@@ -58,7 +58,7 @@ $(ECO)/stamps/patch.done: $(ECO)/stamps/patch.hash $(ECO)/stamps/synth.done buil
 	mkdir -p $(ECO)/logs
 	python3 flow/eco_patch.py --new $(ECO)/synth/results/1_synth.v --routed build/tca_top/results/6_final.v \
 	  $(addprefix --liberty ,$(SLOW_CELL_LIBS)) $(addprefix --lef ,$(ECO_PATCH_LEFS)) \
-	  --scope u_ahb_regs. --plan flow/spares_plan.tcl --level tca_top --domain hclk \
+	  --scope u_ahb_regs. --prefix eco3_ --plan flow/spares_plan.tcl --level tca_top --domain hclk \
 	  --output $(ECO)/patch.json --tcl $(ECO)/patch.tcl > $(ECO)/logs/patch.log 2>&1 \
 	  || { tail -n 12 $(ECO)/logs/patch.log; exit 1; }
 	grep '^patch:' $(ECO)/logs/patch.log
@@ -76,7 +76,7 @@ ECO_LAYOUT_VARS = \
   ECO_PATCH=$(call abs,$(ECO)/patch.tcl) \
   ECO_REPORTS=$(call abs,$(ECO)/reports) \
   ECO_RESULTS=$(call abs,$(ECO)/results) \
-  ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=M5 ECO_REACH_UM=25.0 \
+  ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=M4 ECO_REACH_UM=25.0 \
   TECH_LEF=$(KIT)/lef/asap7_tech_1x_201209.lef \
   SC_LEF="$(filter-out $(KIT)/lef/asap7_tech_1x_201209.lef,$(KIT_LEFS))" \
   ADDITIONAL_LEFS="$(foreach m,$(tca_top_MACROS),$(KIT)/lef/$(m).lef) $(call abs,build/tca_head/views/tca_head.lef)" \
@@ -175,28 +175,33 @@ doc/images/tca_top_eco_patch.png: $(ECO)/stamps/layout.done flow/eco_map.py flow
 eco-images: doc/images/tca_top_eco_route.png doc/images/tca_top_eco_patch.png
 
 # DETOUR
-# The wires that each used spare adds, at the slow corner, beside the reach
-# model at the spare's own drive (AO22x1: 4.50 kOhm, 0.409 fF) and the
-# platform's signal wire.
+# The wires and drive that each spare on a rectified net adds, at the slow
+# corner, beside the reach model at the AO22x1's drive (4.50 kOhm, 0.409 fF)
+# and the platform's signal wire. The spare's share of the drive term is its
+# delay less its delay with the same pin loads and no output wire, so the
+# ECO is timed once more on a SPEF without those wires.
 ECO_DETOUR_MODEL := 4.50 0.0323 0.1733 0.409
-ECO_DETOUR_VARS = SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(call macro_libs,tca_top) $(call abs,build/tca_head/views/tca_head_slow.lib)"
+ECO_DETOUR_VARS = SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(call macro_libs,tca_top) $(call abs,build/tca_head/views/tca_head_slow.lib)" \
+  DETOUR_SDC=$(call abs,build/tca_top/results/6_final.sdc)
+ECO_DETOUR_FILES = --patch $(ECO)/patch.json --spares $(ECO)/reports/eco_spares.txt
 
 .PHONY: eco-detour
 
 eco-detour: $(ECO)/stamps/layout.done
-	awk 'BEGIN {split("A1 A2 B1 B2", p)} NR > 1 {for (i = 1; i <= 4; i++) printf "%s/%s %s/%s %s/Y\n", $$1, p[i], $$1, p[i], $$1}' \
-	  $(ECO)/reports/eco_spares.txt > $(ECO)/reports/detour_eco.through
-	$(ECO_DETOUR_VARS) DETOUR_DB=$(call abs,$(ECO)/results/6_final.odb) DETOUR_SDC=$(call abs,build/tca_top/results/6_final.sdc) \
-	  DETOUR_SPEF=$(call abs,$(ECO)/results/6_final.spef) DETOUR_REPORT=$(call abs,$(ECO)/reports/detour_eco.txt) \
-	  DETOUR_THROUGH="$$(cat $(ECO)/reports/detour_eco.through)" \
+	python3 flow/eco_detour.py $(ECO_DETOUR_FILES) --eco-through $(ECO)/reports/detour_eco.through
+	$(ECO_DETOUR_VARS) DETOUR_DB=$(call abs,$(ECO)/results/6_final.odb) DETOUR_SPEF=$(call abs,$(ECO)/results/6_final.spef) \
+	  DETOUR_REPORT=$(call abs,$(ECO)/reports/detour_eco.txt) DETOUR_THROUGH="$$(cat $(ECO)/reports/detour_eco.through)" \
 	  $(PNR_EXE) -exit -threads $(FLOW_THREADS) flow/eco_detour.tcl > $(ECO)/logs/detour_eco.log 2>&1
-	python3 flow/eco_detour.py --patch $(ECO)/patch.json --spares $(ECO)/reports/eco_spares.txt \
-	  --eco $(ECO)/reports/detour_eco.txt --model "$(ECO_DETOUR_MODEL)" --output /dev/null \
+	python3 flow/eco_detour.py $(ECO_DETOUR_FILES) --eco $(ECO)/reports/detour_eco.txt \
 	  --release-through $(ECO)/reports/detour_release.through
-	$(ECO_DETOUR_VARS) DETOUR_DB=$(call abs,build/tca_top/results/6_final.odb) DETOUR_SDC=$(call abs,build/tca_top/results/6_final.sdc) \
-	  DETOUR_SPEF=$(call abs,build/tca_top/results/6_final.spef) DETOUR_REPORT=$(call abs,$(ECO)/reports/detour_release.txt) \
-	  DETOUR_THROUGH="$$(cat $(ECO)/reports/detour_release.through)" \
+	$(ECO_DETOUR_VARS) DETOUR_DB=$(call abs,build/tca_top/results/6_final.odb) DETOUR_SPEF=$(call abs,build/tca_top/results/6_final.spef) \
+	  DETOUR_REPORT=$(call abs,$(ECO)/reports/detour_release.txt) DETOUR_THROUGH="$$(cat $(ECO)/reports/detour_release.through)" \
 	  $(PNR_EXE) -exit -threads $(FLOW_THREADS) flow/eco_detour.tcl > $(ECO)/logs/detour_release.log 2>&1
-	python3 flow/eco_detour.py --patch $(ECO)/patch.json --spares $(ECO)/reports/eco_spares.txt \
-	  --eco $(ECO)/reports/detour_eco.txt --release $(ECO)/reports/detour_release.txt --model "$(ECO_DETOUR_MODEL)" \
+	python3 flow/eco_detour.py $(ECO_DETOUR_FILES) --eco $(ECO)/reports/detour_eco.txt \
+	  --strip-spef $(ECO)/results/6_final.spef $(ECO)/reports/detour_no_wire.spef
+	$(ECO_DETOUR_VARS) DETOUR_DB=$(call abs,$(ECO)/results/6_final.odb) DETOUR_SPEF=$(call abs,$(ECO)/reports/detour_no_wire.spef) \
+	  DETOUR_REPORT=$(call abs,$(ECO)/reports/detour_no_wire.txt) DETOUR_THROUGH="$$(cat $(ECO)/reports/detour_eco.through)" \
+	  $(PNR_EXE) -exit -threads $(FLOW_THREADS) flow/eco_detour.tcl > $(ECO)/logs/detour_no_wire.log 2>&1
+	python3 flow/eco_detour.py $(ECO_DETOUR_FILES) --eco $(ECO)/reports/detour_eco.txt \
+	  --release $(ECO)/reports/detour_release.txt --no-wire $(ECO)/reports/detour_no_wire.txt --model "$(ECO_DETOUR_MODEL)" \
 	  --output $(ECO)/reports/detour.json | tee $(ECO)/reports/detour.txt
