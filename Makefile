@@ -504,6 +504,7 @@ check-power-eco: $(ECO_FLAT)/tree.done build/eco/stamps/src.done
 # Every net that the router changed is one that the patch touched, and
 # every change lies on the layers of the metal-only drop.
 check-layers-eco:
+	@mkdir -p build/checks
 	@$(call require,build/eco/results/6_final.def build/tca_top/results/6_final.def build/eco/reports/eco_nets.txt)
 	@python3 flow/eco_compare.py --start build/tca_top/results/6_final.def --eco build/eco/results/6_final.def \
 	  --touched build/eco/reports/eco_nets.txt --layers M1 V1 M2 V2 M3 V3 M4 V4 M5 \
@@ -594,20 +595,32 @@ doc/images/tca_top_ir.png: build/signoff/tca_top/ir/VDD.voltage.csv build/signof
 	python3 flow/ir_map.py --vdd build/signoff/tca_top/ir/VDD.voltage.csv --vss build/signoff/tca_top/ir/VSS.voltage.csv \
 	  --macros build/signoff/tca_top_outlines.csv --supply 0.7 --limit-pct 2.04 --output $@
 
-HANDOFF_FROM_tca_head := build/tca_head
-# The shipping top is ECO 2's (build/eco). Release 1.7's top views are
-# still built by views-top.
-HANDOFF_FROM_tca_top := build/eco
-HANDOFF_IR_tca_head := doc/images/tca_head_ir.png
-HANDOFF_IR_tca_top := doc/images/tca_top_eco_ir.png
+# The shipping top is the ECO's once its configuration has passed under the
+# release bars on the layout that is there now, and release 1.7's top
+# until then (checks/shipping_top.py says which, and why).
+HANDOFF_SHIPPING = python3 checks/shipping_top.py --report build/signoff/tca_top_eco/report.json \
+  --eco build/eco --release build/tca_top --layout build/eco/results/6_final.def --layout build/eco/results/6_final.gds
 
-handoff: gds-head views-head eco-gds eco-views ir-maps
-	@$(foreach level,$(LEVELS),\
-	  mkdir -p $(HANDOFF)/$(level) && \
-	  cp $(HANDOFF_FROM_$(level))/results/6_final.gds $(HANDOFF)/$(level)/$(level).gds && \
-	  cp $(HANDOFF_FROM_$(level))/results/6_final.v $(HANDOFF)/$(level)/$(level).v && \
-	  $(foreach c,$(VIEW_CORNERS),cp $(HANDOFF_FROM_$(level))/results/6_final.spef $(HANDOFF)/$(level)/$(level)_$(c).spef &&) \
-	  cp $(HANDOFF_FROM_$(level))/views/$(level).lef $(foreach c,$(VIEW_CORNERS),$(HANDOFF_FROM_$(level))/views/$(level)_$(c).lib) $(HANDOFF)/$(level)/ && \
-	  cp constraints/$(level)_func.sdc constraints/$(level)_shift.sdc $(HANDOFF)/$(level)/ && \
-	  cp $(HANDOFF_IR_$(level)) $(HANDOFF)/$(level)/$(level)_ir_virus.png &&) true
+handoff: gds-head views-head gds-top views-top eco-gds eco-views doc/images/tca_head_ir.png doc/images/tca_top_ir.png
+	@top_from=$$($(HANDOFF_SHIPPING)) || exit 1; \
+	  top_ir=doc/images/tca_top_ir.png; \
+	  if [ "$$top_from" = build/eco ]; then \
+	    $(MAKE) --no-print-directory doc/images/tca_top_eco_ir.png || exit 1; \
+	    top_ir=doc/images/tca_top_eco_ir.png; \
+	  fi; \
+	  for level in $(LEVELS); do \
+	    from=build/$$level; ir=doc/images/$${level}_ir.png; \
+	    if [ $$level = tca_top ]; then from=$$top_from; ir=$$top_ir; fi; \
+	    mkdir -p $(HANDOFF)/$$level || exit 1; \
+	    cp $$from/results/6_final.gds $(HANDOFF)/$$level/$$level.gds || exit 1; \
+	    cp $$from/results/6_final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
+	    for corner in $(VIEW_CORNERS); do \
+	      cp $$from/results/6_final.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
+	      cp $$from/views/$${level}_$$corner.lib $(HANDOFF)/$$level/ || exit 1; \
+	    done; \
+	    cp $$from/views/$$level.lef $(HANDOFF)/$$level/ || exit 1; \
+	    cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	    cp $$ir $(HANDOFF)/$$level/$${level}_ir_virus.png || exit 1; \
+	    echo "$$from" > $(HANDOFF)/$$level/built_from.txt; \
+	  done
 	@ls -l $(HANDOFF)/*
