@@ -452,7 +452,7 @@ $(ECO_FLAT)/tree.done: build/eco/stamps/layout.done
 	touch $@
 
 .PHONY: check-scan-eco check-x-eco check-vt-eco check-floorplan-final-eco check-floorplan-eco-selftest
-.PHONY: check-flat-eco check-power-eco check-layers-eco check-masks-eco
+.PHONY: check-flat-eco check-power-eco check-layers-eco check-masks-eco check-layers-eco-selftest check-masks-eco-selftest
 
 check-scan-eco:
 	@$(call require,build/eco/results/6_final.v build/tca_head/results/6_final.v)
@@ -510,6 +510,21 @@ check-layers-eco:
 	  --touched build/eco/reports/eco_nets.txt --layers M1 V1 M2 V2 M3 V3 M4 V4 M5 \
 	  --output build/checks/eco_layers.txt
 
+# The comparison must fail on the ECO's DEF with an M6 wire added to one of
+# the touched nets, which the frozen table exempts on every layer.
+check-layers-eco-selftest:
+	@mkdir -p build/checks
+	@$(call require,build/eco/results/6_final.def build/tca_top/results/6_final.def build/eco/reports/eco_nets.txt)
+	@python3 checks/damage_def.py build/eco/results/6_final.def build/checks/tca_top_eco_m6.def --net-wire _09264_ M6 > /dev/null
+	@python3 flow/eco_compare.py --start build/tca_top/results/6_final.def --eco build/checks/tca_top_eco_m6.def \
+	  --touched build/eco/reports/eco_nets.txt --layers M1 V1 M2 V2 M3 V3 M4 V4 M5 \
+	  --output build/checks/eco_layers_damaged.txt > build/checks/eco_layers_damaged.log 2>&1; \
+	  status=$$?; tail -n 1 build/checks/eco_layers_damaged.log; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL layers: .*outside the drop: M6' build/checks/eco_layers_damaged.log; then \
+	    echo "self-test: the layer comparison did not fail on M6 (exit $$status)"; exit 1; \
+	  fi; \
+	  echo "self-test: the layer comparison fails on a touched net's M6 wire, as it must"
+
 # The masks that the metal-only drop changes, from the two GDS files. The
 # comparison needs the KLayout module of Python.
 PYTHON_EXE ?= python3
@@ -518,6 +533,20 @@ check-masks-eco: build/eco/stamps/gds.done build/tca_top/stamps/gds.done
 	@mkdir -p build/checks
 	@$(PYTHON_EXE) flow/gds_layers.py --before build/tca_top/results/6_final.gds --after build/eco/results/6_final.gds \
 	  --layer-map $(KIT)/KLayout/asap7.lyp --allowed M1 V1 M2 V2 M3 V3 M4 V4 M5 --output build/checks/eco_masks.txt
+
+# The comparison must fail on the ECO's GDS with an M6 shape added.
+check-masks-eco-selftest: build/eco/stamps/gds.done build/tca_top/stamps/gds.done
+	@mkdir -p build/checks
+	@$(PYTHON_EXE) checks/damage_gds.py build/eco/results/6_final.gds build/checks/tca_top_eco_m6.gds \
+	  --layer-map $(KIT)/KLayout/asap7.lyp --layer M6 > /dev/null
+	@$(PYTHON_EXE) flow/gds_layers.py --before build/tca_top/results/6_final.gds --after build/checks/tca_top_eco_m6.gds \
+	  --layer-map $(KIT)/KLayout/asap7.lyp --allowed M1 V1 M2 V2 M3 V3 M4 V4 M5 --output build/checks/eco_masks_damaged.txt \
+	  > build/checks/eco_masks_damaged.log 2>&1; \
+	  status=$$?; tail -n 1 build/checks/eco_masks_damaged.log; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL masks: .*M6 drawing' build/checks/eco_masks_damaged.log; then \
+	    echo "self-test: the mask comparison did not fail on M6 (exit $$status)"; exit 1; \
+	  fi; \
+	  echo "self-test: the mask comparison fails on an M6 shape, as it must"
 
 # SIGNOFF
 # Every level is rebuilt from the sources to GDS, signed off level by level,
@@ -528,7 +557,7 @@ SIGNOFF_BUILD := gds-head views-head gds-top views-top spare-images eco-gds eco-
 SIGNOFF_RUNS := signoff-head signoff-top signoff-eco
 SIGNOFF_CHECKS := check-scan check-x check-vt check-latency check-floorplan-final check-flat check-power eco-detour \
   check-equivalence-eco check-layers-eco check-masks-eco check-scan-eco check-x-eco check-vt-eco check-floorplan-final-eco \
-  check-flat-eco check-power-eco check-floorplan-eco-selftest
+  check-flat-eco check-power-eco check-floorplan-eco-selftest check-layers-eco-selftest check-masks-eco-selftest
 SIGNOFF_HANDOFF := handoff
 
 # The release bars: nothing may stand open. A run that moves the main figures

@@ -248,6 +248,16 @@ def wire_spare(design, instance, pin, net):
     return ["spare ties", "spare isolation"]
 
 
+def net_wire(design, net, layer):
+    """Adds a wire on a layer to a routed net, as a reroute of it could."""
+    first, last, text = design.find("NETS", rf"^\s*- {escaped(net)} ")
+    match = re.search(r"\( (-?\d+) (-?\d+) \)", text[text.index("ROUTED"):])
+    x, y = int(match.group(1)), int(match.group(2))
+    wire = f"\n      NEW {layer} ( {x} {y} ) ( {x} {y + 2000} )"
+    design.replace(first, last, text[:text.rindex(";")].rstrip() + wire + " ;")
+    return ["layers"]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
@@ -270,6 +280,7 @@ def main():
     parser.add_argument("--tap-spare", nargs=2, metavar=("INSTANCE", "PIN"), help="put a spare's input on scan_en")
     parser.add_argument("--wire-spare", nargs=3, metavar=("INSTANCE", "PIN", "NET"),
                         help="put a spare's input on a functional net")
+    parser.add_argument("--net-wire", nargs=2, metavar=("NET", "LAYER"), help="add a wire on a layer to a net")
     parser.add_argument("--plan", default="flow/spares_plan.tcl", help="the spare plan, for the reach")
     options = parser.parse_args()
 
@@ -309,6 +320,8 @@ def main():
         expected += tap_spare(design, *options.tap_spare)
     if options.wire_spare:
         expected += wire_spare(design, *options.wire_spare)
+    if options.net_wire:
+        expected += net_wire(design, *options.net_wire)
     if not expected:
         sys.exit("damage_def: no damage asked for")
 
