@@ -205,3 +205,20 @@ eco-detour: $(ECO)/stamps/layout.done
 	python3 flow/eco_detour.py $(ECO_DETOUR_FILES) --eco $(ECO)/reports/detour_eco.txt \
 	  --release $(ECO)/reports/detour_release.txt --no-wire $(ECO)/reports/detour_no_wire.txt --model "$(ECO_DETOUR_MODEL)" \
 	  --output $(ECO)/reports/detour.json | tee $(ECO)/reports/detour.txt
+
+# SLACK BY CLOCK
+# The release's top and the ECO's, timed alike in each mode at both corners.
+ECO_SLACK_VARS = SLOW_LIB_FILES="$(slow_CELL_LIBS) $(call macro_libs,tca_top) $(call abs,build/tca_head/views/tca_head_slow.lib)" \
+  FAST_LIB_FILES="$(fast_CELL_LIBS) $(call macro_libs,tca_top) $(call abs,build/tca_head/views/tca_head_fast.lib)"
+
+.PHONY: eco-slack
+
+eco-slack: $(ECO)/stamps/layout.done build/tca_top/stamps/final.done
+	$(foreach mode,func shift,$(foreach level,release eco,\
+	  $(ECO_SLACK_VARS) SLACK_MODE=$(mode) SLACK_SDC=$(call abs,constraints/tca_top_$(mode).sdc) \
+	  SLACK_DB=$(call abs,$(if $(filter eco,$(level)),$(ECO),build/tca_top)/results/6_final.odb) \
+	  SLACK_SPEF=$(call abs,$(if $(filter eco,$(level)),$(ECO),build/tca_top)/results/6_final.spef) \
+	  SLACK_REPORT=$(call abs,$(ECO)/reports/slack_$(level)_$(mode).txt) \
+	  $(PNR_EXE) -exit -threads $(FLOW_THREADS) flow/eco_slack.tcl > $(ECO)/logs/slack_$(level)_$(mode).log 2>&1 &&)) true
+	python3 flow/eco_slack.py --release $(ECO)/reports/slack_release_func.txt $(ECO)/reports/slack_release_shift.txt \
+	  --eco $(ECO)/reports/slack_eco_func.txt $(ECO)/reports/slack_eco_shift.txt | tee $(ECO)/reports/slack.txt
