@@ -894,7 +894,8 @@ report [expr {$registers > 0 && [llength $beyond] == 0 && [llength $unclocked] =
 # USED SPARES
 # A metal-only ECO lists the spares that it wires (SPARES_USED). Each must
 # drive a functional net, with every input on a functional net or still on
-# a tie net of its group. Every other spare is judged below as tied.
+# a tie net of its group. A net between two listed spares, as inside a
+# decode, counts as functional. Every other spare is judged below as tied.
 set spares_used [expr {[info exists ::env(SPARES_USED)] ? [regexp -all -inline {\S+} $::env(SPARES_USED)] : {}}]
 set used_problems {}
 foreach name $spares_used {
@@ -919,10 +920,11 @@ foreach name $spares_used {
             continue
         }
         set others [lmap other [$net getITerms] {
-            if {$other eq $iterm || [string match spare_* [[$other getInst] getName]]} {
+            set other_name [[$other getInst] getName]
+            if {$other eq $iterm || ([string match spare_* $other_name] && $other_name ni $spares_used)} {
                 continue
             }
-            [$other getInst] getName
+            set other_name
         }]
         if {[$iterm isOutputSignal] && [llength $others] == 0} {
             lappend used_problems "$pin drives no functional cell"
