@@ -15,4 +15,4 @@ set reports $::env(REPORTS_DIR)
 report_worst_slack -max -digits 1 > $reports/3_place_func_timing.txt
 report_tns -digits 1 >> $reports/3_place_func_timing.txt
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/3_place_func_paths.txt
-report_failing_paths -format tsv -file $reports/3_place_func_failing.tsv
+report_checks -path_delay max -group_path_count 400 -format end -digits 1 > $reports/3_place_func_ends.txt
