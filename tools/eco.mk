@@ -164,7 +164,7 @@ doc/images/tca_top_eco_route.png: $(ECO)/stamps/layout.done flow/save_image_eco.
 	  LEF_FILES="$(KIT_LEFS) $(foreach m,$(tca_top_MACROS),$(KIT)/lef/$(m).lef) $(call abs,$(call block_lefs,tca_top))" \
 	  IMAGE_FILE=$(call abs,$@) $(IMAGE_EXE) -exit -no_init $(call abs,flow/save_image_eco.tcl) > $(ECO)/logs/image.log 2>&1
 
-doc/images/tca_top_eco_patch.png: $(ECO)/stamps/layout.done flow/eco_map.py flow/spare_map.py flow/ir_map.py
+doc/images/tca_top_eco3_patch.png: $(ECO)/stamps/layout.done flow/eco_map.py flow/spare_map.py flow/ir_map.py
 	@mkdir -p doc/images
 	python3 flow/eco_map.py --def $(ECO)/results/6_final.def \
 	  $(foreach lef,$(KIT_LEFS) $(foreach m,$(tca_top_MACROS),$(KIT)/lef/$(m).lef) $(call block_lefs,tca_top),--lef $(lef)) \
@@ -172,7 +172,7 @@ doc/images/tca_top_eco_patch.png: $(ECO)/stamps/layout.done flow/eco_map.py flow
 
 .PHONY: eco-images
 
-eco-images: doc/images/tca_top_eco_route.png doc/images/tca_top_eco_patch.png
+eco-images: doc/images/tca_top_eco_route.png doc/images/tca_top_eco3_patch.png
 
 # DETOUR
 # The wires and drive that each spare on a rectified net adds, at the slow
