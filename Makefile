@@ -555,7 +555,7 @@ check-masks-eco-selftest: build/eco/stamps/gds.done build/tca_top/stamps/gds.don
 # one line.
 SIGNOFF_BUILD := gds-head views-head gds-top views-top spare-images eco-gds eco-views eco-images
 SIGNOFF_RUNS := signoff-head signoff-top signoff-eco
-SIGNOFF_CHECKS := check-scan check-x check-vt check-latency check-floorplan-final check-flat check-power eco-detour \
+SIGNOFF_CHECKS := check-scan check-x check-vt check-latency check-floorplan-final check-flat check-power eco-detour eco-slack \
   check-equivalence-eco check-layers-eco check-masks-eco check-scan-eco check-x-eco check-vt-eco check-floorplan-final-eco \
   check-flat-eco check-power-eco check-floorplan-eco-selftest check-layers-eco-selftest check-masks-eco-selftest
 SIGNOFF_HANDOFF := handoff

@@ -142,3 +142,64 @@ Second review
        0 to 1.0 ns, and the func constraints time its release to every hclk
        flip-flop against it, with no false path.
      - sign-off timing at the top, mode func
+
+Review of ECO 3
+---------------
+
+The work order for COUNTS_CLEAR (ECO 3, release 1.9) was read beside the
+frozen register file, the register map, the specification's spare-cell
+plan, the record of ECO 2 and sign-off's meaning of a frozen table, and was
+fixed before work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - An excepted net is exempt on every layer that the frozen table
+       lists. ECO 2's layout run 2 rerouted the write decode of CTRL whole
+       and changed its M6 and M7 wires, and a touched net of that kind
+       would pass the frozen table, the goals and the bound on nets
+       rerouted.
+     - serious
+     - The frozen table lists every routing and cut layer, M1 to M9, so
+       that untouched nets are held everywhere. The net-by-net layer
+       comparison and the layer-by-layer GDS comparison hold the touched
+       nets to the drop's layers and gate ``make signoff``.
+     - ``make check-layers-eco`` and ``make check-masks-eco``, and their
+       self-tests ``check-layers-eco-selftest`` and
+       ``check-masks-eco-selftest``, which fail on an M6 wire added to a
+       touched net (record ECO 3)
+   * - E2
+     - The frozen bench expects ID 0x7CA0_02nn. Version 4 turns HRDATA[9]
+       from 1 to 0 and HRDATA[10] from 0 to 1, so the first unchanged run
+       that reads ID fails.
+     - serious
+     - Every ID expectation of the bench and the unit bench reads version
+       4, and every other run is unchanged apart from it.
+     - the patched bench's twelve runs and the patched unit bench on the
+       patched RTL (CI steps ``ci-bench-eco`` and ``ci-unit-eco``)
+   * - E3
+     - The reach model's drive term is the two drivers charging the added
+       wires, 2 R c d, 25.4 ps for an AO22x1 at 16.3 um. A spare's path
+       delay (90.6 ps there) is mostly its own switching, and the old
+       driver's share of the term is not in it.
+     - minor
+     - The drive term is measured as the old driver's delay change over
+       release 1.7 plus the spare's delay less its delay with the same pin
+       loads and no output wire, beside 2 R c d.
+     - ``make eco-detour``, the detour table of the record ECO 3
+   * - E4
+     - The work order said that release 1.8 does not ship, but release
+       1.8's hand-off shipped ECO 2's top, which fails hclk setup at SS by
+       306.8 ps.
+     - minor
+     - Release 1.8 is withdrawn and stays tagged as the record of the
+       attempt. The hand-off ships a top only when its configuration has
+       passed under the release bars (``checks/shipping_top.py``).
+     - the records Release 1.9 and ECO 3, and the integration notes

@@ -103,8 +103,9 @@ BUFx2_ASAP7_75t_L and loaded with 4 fF.
 
 In shift every port has 3.0 ns in and out against its own clock.
 
-The Liberty views are timed with the level's own clock tree. Release 1.8
-is commit ``eaa34ed`` (ECO 2 on release 1.7's top), release 1.7
+The Liberty views are timed with the level's own clock tree. Release 1.9
+is ECO 3 on release 1.7's top, release 1.8 (withdrawn) is commit
+``eaa34ed`` (ECO 2 on release 1.7's top), release 1.7
 is commit ``f3e925c``, release 1.6 is
 ECO 1 on release 1.5, release 1.5 is commit ``be84314``, release 1.4 commit ``9d8a9c6``, release 1.3 commit
 ``aad6c29``, release 1.2 commit ``627a2fd``, release 1.1 commit
@@ -427,14 +428,16 @@ A spare at the reach adds about 41 ps to the path that it joins, so a fix
 on a path with less slack than that needs a nearer group or a second
 spare as a repeater.
 
-Release 1.8 and ECO 2
+Release 1.9 and ECO 3
 ---------------------
 
-Release 1.8 ships ECO 2 as a metal-only drop on release 1.7's top: CTRL
-bit 2 (CLEAR_COUNTS) and ID version 3 (interface document, section
+Release 1.9 ships ECO 3 as a metal-only drop on release 1.7's top:
+COUNTS_CLEAR at 0x02C and ID version 4 (interface document, section
 Register map). Every cell, fill and tap cell stands as in release 1.7, and
-the head is release 1.7's. Four spare AO22x1 cells of the two hclk groups
-carry the change, each between the old driver of a net and its loads:
+the head is release 1.7's. Nine spare cells of the two hclk groups carry
+the change. Three build the decode of a write to word 0x00B from the
+registered write word, and the others stand between the old driver of a
+net and its loads:
 
 .. list-table::
    :header-rows: 1
@@ -442,43 +445,51 @@ carry the change, each between the old driver of a net and its loads:
    * - Spare
      - Drives
      - Adds
-   * - ``spare_t38_mux2_0``
-     - ``_09374_``, the clear of TILES
-     - a write of CTRL with HWDATA[2] set
-   * - ``spare_t38_mux2_1``
-     - ``_09265_``, the clear of ORDER_ERRORS
-     - the same
+   * - ``spare_t44_nand2_2``, ``spare_t44_nand2_3``, ``spare_t44_nor2_4``
+     - ``eco3_decode0_2``
+     - write-word bits 0 and 1 high and bits 8 and 9 low
    * - ``spare_t44_mux2_0``
-     - ``_09310_``, the clear of DROPPED
+     - ``_09374_``, the clear of TILES
+     - a write of word 0x00B
+   * - ``spare_t38_mux2_0``
+     - ``_09265_``, the clear of DROPPED
      - the same
+   * - ``spare_t38_mux2_1``
+     - ``_09310_``, the clear of ORDER_ERRORS
+     - the same
+   * - ``spare_t44_inv_2``, ``spare_t44_aoi21_0``
+     - ``_09592_``, the D input of HRDATA[9]
+     - 0 on a read of ID
    * - ``spare_t44_mux2_1``
-     - ``_09583_``, the D input of HRDATA[8]
-     - a read of word 0 (ID)
+     - ``_09606_``, the D input of HRDATA[10]
+     - 1 on a read of ID
 
 The drop changes these masks of the top, from a comparison of release
-1.7's and release 1.8's top GDS layer by layer (``make check-masks-eco``):
+1.7's and release 1.9's top GDS layer by layer (``make check-masks-eco``):
 V1, M2, V2, M3, V3, M4, V4 and M5. M1 and everything below it, and M6 to
 M9 with their cuts, are unchanged. The head's GDS is unchanged.
 
-Left for a later fix in the hclk domain, in groups t38 and t44 together:
-8 INVx1, 4 BUFx2, 12 NAND2x1, 12 NOR2x1, 6 AOI21x1, 6 OAI21x1, 4 XOR2x1 and
-8 DFFHQNx1. No AO22x1 is left there. The core_clk groups are untouched.
+Left for a later fix in the hclk domain: group t38 keeps 30 spares (4
+INVx1, 2 BUFx2, 6 NAND2x1, 6 NOR2x1, 3 AOI21x1, 3 OAI21x1, 2 XOR2x1, 4
+DFFHQNx1) and group t44 keeps 25 (3 INVx1, 2 BUFx2, 4 NAND2x1, 5 NOR2x1, 2
+AOI21x1, 3 OAI21x1, 2 XOR2x1, 4 DFFHQNx1). No AO22x1 is left there. The
+core_clk groups are untouched.
 
-The drop is not signed off: hclk setup at SS misses by 306.8 ps on the
-paths from HWDATA[2] through the counters' adders into the counters and
-HRDATA, which the spares cannot shorten (record ECO 2). Release 1.8's
-``make signoff`` (record Release 1.8) fails ECO 2's configuration under the
-release bars on that item alone, and the flat timing of the ECO top on the
-same path. Integration should
-not take it at the 2.0 ns hclk period with the AHB input budget of 1.0 ns.
-With the inputs still at 1.0 ns after the edge, the flow's timing of the
-ECO top at SS closes hclk at a period of 2.32 ns (+5.4 ps; 2.31 ns gives
--4.6 ps), about 431 MHz. The flow reads this path 7.8 ps worse than
-sign-off. These are runs eco2-period-1 and eco2-period-2, the functional
-SDC with only the hclk period raised, timed by hand on the layout of run
-release-1.8; sign-off was not run at those periods.
-Release 1.7's top remains buildable from its tag and from ``make
-views-top``.
+The clear is decoded from the registered address of the write, so the
+hclk paths through the spares start early in the cycle. By the flow's
+timing of the ECO top, hclk setup at SS is +409.3 ps against +463.2 ps on
+release 1.7's top, with the AHB inputs at 1.0 ns after the edge, and the
+core clock is unchanged at every mode and corner (record ECO 3).
+
+Release 1.8 (ECO 2, CTRL bit 2 as CLEAR_COUNTS, ID version 3) is
+withdrawn. Its top misses hclk setup at SS by 306.8 ps, and its hand-off
+shipped that top (record ECO 2). It stays tagged as the record of the
+attempt and should not be integrated. From release 1.9, ``make handoff``
+ships the ECO top only when the ECO's configuration has passed under the
+release bars on the layout that is there, and release 1.7's top
+otherwise (``checks/shipping_top.py``; ``build/handoff/tca_top/built_from.txt``
+names the source). Release 1.7's top remains buildable from its tag and
+from ``make views-top``.
 
 Hand-off views
 --------------
@@ -486,8 +497,9 @@ Hand-off views
 ``make signoff`` builds both levels from the committed sources and signs
 them off, and its last step, ``make handoff``, gathers the views in
 ``build/handoff/tca_head`` and ``build/handoff/tca_top``. In release 1.6
-the top's files were ECO 1's, in release 1.7 the top's own layout, and in
-release 1.8 they are ECO 2's:
+the top's files were ECO 1's, in release 1.7 the top's own layout, in
+release 1.8 ECO 2's, and in release 1.9 they are ECO 3's once its
+configuration passes under the release bars:
 
 .. list-table::
    :header-rows: 1

@@ -278,14 +278,20 @@ could take a source that keeps failing for a healthy one. Up to release
 1.5 (ID version 1) all three counters wrap. A clear written in the cycle of
 an update leaves that update's step.
 
-From release 1.8 (ECO 2, ID version 3) a write of CTRL with bit 2
-(CLEAR_COUNTS) set clears all three counters in the cycle of the write, as
-a write to each of them would, so one window of counts is the same for
-the three. The clear depends on HWDATA[2], so in that cycle the counters'
-next values, and the read mux that returns them, start from an input that
-arrives 1.0 ns into the 2.0 ns hclk period. Release 1.8 makes the change in
-metal on release 1.7's top with four spare cells, and that path misses
-setup at SS by 306.8 ps (record ECO 2).
+From release 1.9 (ECO 3, ID version 4) a word write of COUNTS_CLEAR
+(0x02C) clears all three counters in the cycle of the write, as a write to
+each of them would, so one window of counts is the same for the three.
+The clear is decoded from the registered address of the write, as each
+counter's own clear is, and uses no data bit. The registered write word is
+stable from the start of the data phase, so the clear reaches the
+counters' adders and the read mux early in the hclk cycle.
+
+Release 1.8 (ECO 2, ID version 3) made the same clear a data bit, CTRL
+bit 2 (CLEAR_COUNTS). In that cycle the counters' next values, and the
+read mux that returns them, then started from HWDATA[2], which arrives
+1.0 ns into the 2.0 ns hclk period, and the metal-only change missed hclk
+setup at SS by 306.8 ps (record ECO 2). Release 1.8 is withdrawn, and its
+CTRL bit is not part of the interface.
 
 Resets
 ------
@@ -407,8 +413,10 @@ feed pad out and puts two in front of SRAM buffers. Release 1.6 is ECO 1
 on release 1.5's routed top, which adds the 268 cells of the saturating
 counters' patch and changes nothing else. Release 1.7 takes ECO 1 into the
 RTL and adds the spare cells. Release 1.8 is ECO 2 on release 1.7's routed
-top, which rewires four spare cells in metal and changes no cell. Release
-1.0 is commit
+top, which rewires four spare cells in metal and changes no cell, and is
+withdrawn because its top misses hclk setup. Release 1.9 is ECO 3 on
+release 1.7's routed top, which rewires nine spare cells in metal and
+changes no cell. Release 1.0 is commit
 ``0a9f603``:
 
 .. list-table::
@@ -594,6 +602,27 @@ term of 0.8 to 3.0 ps. The model's larger term, the drivers charging the
 wire, lies in the cells' delays and was not separated (record ECO 2). ECO 2
 also showed the plan's limit: a change of a wide datapath's next state
 needs a select for every bit, and the two hclk groups hold only four AO22.
+
+ECO 3 (release 1.9) measured the drive term as well, as the old driver's
+delay change over release 1.7 plus the spare's delay less its delay with
+the same pin loads and no output wire. The two spares that drive a single
+register input (HRDATA[9] and HRDATA[10], 7.3 and 10.7 um from their
+farthest cell) add 8.1 and 19.1 ps of drive against the model's 11.4 and
+16.7 ps, and 0.3 and 1.0 ps of wire against 0.5 and 0.9 ps. The three
+spares of the clears each take over a net of 10 to 17 pins from its old
+driver, so that driver gets faster, and the sum (-17.2 to +17.3 ps at 12.5
+to 16.0 um) lies below the model's 19.5 to 24.9 ps (record ECO 3).
+
+For the next base-layer revision we take ECO 2's shortfall as the plan.
+The cheapest repair of its late clear that we found in the netlist needs
+24 selects on the counters' low bytes. With their 55 combinational spares
+the two hclk groups make at most 24 selects, and are then about five gates
+short for the clear's control and fanout (record ECO 2). The hclk groups should therefore hold
+one more group of the same mix, or about 20 more AO22x1 in place of
+NAND2x1 and NOR2x1 in the two groups. No base layer changes in release
+1.9. ECO 3 uses all four AO22x1 of the hclk groups, so a further select
+there needs an AOI21 or OAI21 with an inverter. After ECO 3, group t38
+keeps 30 of its 32 spares and group t44 keeps 25.
 
 The groups stand where the registers are densest. ``flow/spare_sites.py``
 picked the sites greedily from the placements of release 1.6: each new

@@ -131,7 +131,7 @@ y = 466.6 and 480.9 um, beside the AHB registers that they feed. The
 detailed placer moved 18 of them over up to 12 rows, the farthest
 (``eco1_19``) by 5.5 um, since no nearer site was free.
 
-.. image:: ../doc/images/tca_top_eco_patch.png
+.. image:: ../doc/images/tca_top_eco1_patch.png
    :width: 300
    :alt: the region of the ECO's cells in the north strip, wires left out
 

@@ -147,7 +147,7 @@ core_clk groups are untouched. The spares' tie nets ``spare_t38_tie_3_low``
 and ``spare_t44_tie_3_low`` lose the used inputs, and every unused spare
 stays tied.
 
-.. image:: ../doc/images/tca_top_eco_patch.png
+.. image:: ../doc/images/tca_top_eco2_patch.png
    :width: 320
    :alt: the four used spares framed in white, with the wires of the 14 touched nets
 

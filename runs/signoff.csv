@@ -29,19 +29,19 @@ tca_top,synth_cells,9834
 tca_top,tile_cycles_at_16_lanes,8863
 tca_top,timed_endpoints,16680
 tca_top,wire_length_um,231365
-tca_top-eco2,bench_lanes,16
-tca_top-eco2,bench_tile_cycles,8863
-tca_top-eco2,cell_area_um2,2277.99
-tca_top-eco2,core_area_um2,76237.4
-tca_top-eco2,die_area_um2,76237.4
-tca_top-eco2,excepted_endpoints,418
-tca_top-eco2,exceptions,16
-tca_top-eco2,hold_slack_ns,0.00805
-tca_top-eco2,max_delays_ns,6.6664
-tca_top-eco2,period_ns,0.8888
-tca_top-eco2,power_mw,245.675
-tca_top-eco2,setup_slack_ns,-0.306754
-tca_top-eco2,synth_cells,9845
-tca_top-eco2,tile_cycles_at_16_lanes,8863
-tca_top-eco2,timed_endpoints,16680
-tca_top-eco2,wire_length_um,231446
+tca_top-eco3,bench_lanes,16
+tca_top-eco3,bench_tile_cycles,8863
+tca_top-eco3,cell_area_um2,2277.99
+tca_top-eco3,core_area_um2,76237.4
+tca_top-eco3,die_area_um2,76237.4
+tca_top-eco3,excepted_endpoints,418
+tca_top-eco3,exceptions,16
+tca_top-eco3,hold_slack_ns,0.00805
+tca_top-eco3,max_delays_ns,6.6664
+tca_top-eco3,period_ns,0.8888
+tca_top-eco3,power_mw,245.675
+tca_top-eco3,setup_slack_ns,0.105679
+tca_top-eco3,synth_cells,9838
+tca_top-eco3,tile_cycles_at_16_lanes,8863
+tca_top-eco3,timed_endpoints,16680
+tca_top-eco3,wire_length_um,231496
