@@ -262,33 +262,39 @@ at the ID check. With more errors allowed, the saturate run also reads
 DROPPED wrapped (0x0004 where 0xfffb or 0xffff was due), and the unit bench
 fails 14,764 checks.
 
-ECO 2
+ECO 3
 -----
 
-ECO 2 (release 1.8) adds CLEAR_COUNTS and ID version 3. Its testbench is
-release 1.7's with ``eco/clear/tb.patch`` applied in ``build/eco/src``,
-written from the interface document's new text. The run ``clear`` follows
-``zero`` in one simulation (``+test=zero +then=clear``), since sign-off
-allows twelve runs, and ``zero`` runs as before. It checks:
+ECO 3 (release 1.9) adds COUNTS_CLEAR at 0x02C and ID version 4. Its
+testbench is release 1.7's with ``eco/counts_clear/tb.patch`` applied in
+``build/eco/src``, written from the interface document's new text and not
+from the patched RTL. The run ``counts_clear`` follows ``zero`` in one
+simulation (``+test=zero +then=counts_clear``), since sign-off allows
+twelve runs, and ``zero`` runs as before. It checks:
 
-- clears in mid-traffic, with the counters then equal to the events
-  caused after the clear;
-- a clear timed onto an update with ORDER_ERRORS at 0xFFFF, seen by a
-  nonzero read right behind it, each counter left at the update's step;
-- reads of each counter right behind the clearing write, and CTRL reading
-  bits 1:0 of that write with bit 2 as 0;
-- byte, halfword and doubleword writes of CTRL with bit 2 set, which get
-  ERROR and change nothing, and a word write with bit 2 clear;
-- a clearing write as the first transfer after hresetn.
+- clears in mid-traffic while updates arrive, with the counters then
+  equal to the events caused after the clear;
+- clears timed onto an update with ORDER_ERRORS and DROPPED at 0xFFFF,
+  each counter left at the update's step, seen by the reads right behind;
+- reads of each counter in the cycle right behind the clearing write;
+- byte, halfword and doubleword writes and reads of 0x02C, which get ERROR
+  and clear nothing, word reads of 0x02C, which return 0 and clear
+  nothing, and writes to the neighbours of 0x02C in every address bit but
+  bit 2;
+- writes of CTRL with bit 2 set, which clear nothing and read back bits 1
+  and 0 only;
+- writes of each counter's own address, which clear that counter alone;
+- a clear as the first transfer after hresetn is released.
 
-``eco/clear/unit.patch`` extends the register file's unit bench with
-clears in the cycle of an update at chosen steps (255, at 0xFFF0 and
-0xFFFF, TILES near the wrap), ERROR-size writes and a clear in the first
-cycle after hresetn. CI runs both on the patched RTL (``ci-bench-eco``
-with mutants and coverage, ``ci-unit-eco``). On release 1.7's RTL the unit
-bench fails 8,350 checks, and the ``clear`` run stops at its ID check,
-which comes first, so its other checks were not seen to fail on the
-unpatched RTL by themselves.
+Every ID expectation reads 0x7CA0_04nn, and every other run is unchanged
+apart from it. ``eco/counts_clear/unit.patch`` extends the register file's
+unit bench with the same cases at its ports, where the steps are chosen:
+clears in the cycle of an update near the top and at the TILES wrap with
+any data, updates in both cycles of the write, clearing writes back to
+back, own-address clears, CTRL bit 2, reads and other sizes of 0x02C in
+the cycle of an update, and a clear in the first cycle after hresetn. CI
+runs both on the patched RTL (``ci-bench-eco`` with mutants and coverage,
+``ci-unit-eco``).
 
 Not checked by the bench
 ------------------------

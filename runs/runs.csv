@@ -177,3 +177,18 @@ eco2-drc2-1,tca_top,sign-off drc seed 2 (ECO 2),,,,,0,76237.4,,14987,release-1.8
 eco2-period-1,tca_top,flow timing of ECO 2 at SS with hclk at 2.31 ns,-4.6,,,,,76237.4,,14987,eco-2.rst
 eco2-period-2,tca_top,flow timing of ECO 2 at SS with hclk at 2.32 ns,5.4,,,,,76237.4,,14987,eco-2.rst
 ci-1.8-2,all,ci (fresh clone of 5d061d3; 15 passed),,,,,,,,,release-1.8.rst
+eco3-patch-1,tca_top,eco patch (rectification; no fit without a decode),,,,,,,,,eco-3.rst
+eco3-patch-2,tca_top,eco patch (decode step; flip-flop outputs not candidates),,,,,,,,,eco-3.rst
+eco3-patch-3,tca_top,eco patch (decode left out word bit 9; proofs failed),,,,,,,,,eco-3.rst
+eco3-patch-4,tca_top,eco patch (decode of 3 spares and 6 more; 860 proofs),,,,,,,,,eco-3.rst
+eco3-layout-1,tca_top,eco route (global route M2 to M4; gained nets keep wires),105.8,,,,0,76237.4,,14987,eco-3.rst
+eco3-layout-2,tca_top,eco route (gained nets routed whole; 9 nets on M5),105.8,,,,0,76237.4,,14987,eco-3.rst
+eco3-layout-3,tca_top,eco route (global route M2 to M5; one net on M6),105.8,,,,0,76237.4,,14987,eco-3.rst
+eco3-layout-4,tca_top,eco route (drop M1 to M5),105.8,,,,0,76237.4,,14987,eco-3.rst
+eco3-head-1,tca_head,sign-off (--release; for ECO 3's levels check),,,,,0,,,13362,eco-3.rst
+eco3-pre-1,tca_top,eco sign-off (--only; no bench),105.7,,8.1,,,76237.4,,14987,eco-3.rst
+eco3-bench-1,tca_top,eco sign-off bench coverage mutants (--only),,,,,,,,,eco-3.rst
+eco3-signoff-1,tca_top,eco sign-off (--record; drc and lvs found no GDS),105.7,0,8.1,,,76237.4,,14987,eco-3.rst
+eco3-drc-lvs-1,tca_top,eco sign-off drc and lvs (--only),,,,,0,76237.4,,14987,eco-3.rst
+eco3-bench-2,tca_top,eco sign-off bench coverage mutants gatesim on the final patches (--only --record),,,,,,,,,eco-3.rst
+eco3-report-func-1,all,rebuild from synthesis with the fixed placement report; DEFs the same,,,,,,,,,eco-3.rst
