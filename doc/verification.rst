@@ -294,7 +294,63 @@ any data, updates in both cycles of the write, clearing writes back to
 back, own-address clears, CTRL bit 2, reads and other sizes of 0x02C in
 the cycle of an update, and a clear in the first cycle after hresetn. CI
 runs both on the patched RTL (``ci-bench-eco`` with mutants and coverage,
-``ci-unit-eco``).
+``ci-unit-eco``). On the patched RTL the twelve runs take 11.0 s of
+simulation, 0.8 s of it for ``counts_clear``, and the unit bench checks
+42,209 reads, 18 clears of them in the cycle of an update.
+
+Each line of the interface text was held against a broken copy of the
+patched register file, 20 in all, run through both benches outside the
+repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken copy
+     - First failure, top bench
+     - Unit bench
+   * - ID version 2 or 3
+     - ``zero``: ID reads 0x7ca00210 (0x7ca00310)
+     - fails
+   * - one counter not cleared (each of the three)
+     - the read right behind a quiet clear, or the counts after it
+     - fails
+   * - clear needs a data bit
+     - the read right behind a quiet clear
+     - fails
+   * - byte write clears, or gets OKAY
+     - the counters after a size-0 write, or the ERROR response
+     - fails
+   * - read of 0x02C returns 1, or clears
+     - the word read of 0x02C, or the counters after it
+     - fails
+   * - CTRL bit 2 clears, or is stored
+     - the counter read right behind the CTRL write, or CTRL read back
+     - fails
+   * - update applied before the clear
+     - no timed clear in 4 tries showed a step
+     - fails
+   * - read right behind returns the old value, or the clear a cycle late
+     - the read right behind a quiet clear
+     - fails
+   * - own-address write clears all three
+     - DROPPED read behind a write of ORDER_ERRORS
+     - fails
+   * - 0x02C decoded without address bits 11 to 8
+     - the counters after writes to the neighbours of 0x02C
+     - passes (it writes no other address)
+   * - first clear after hresetn lost
+     - passes
+     - fails
+   * - first transfer after hresetn lost
+     - passes (``hreset`` fails)
+     - fails
+
+A clear lost in the first cycle after hresetn cannot be seen at the
+ports: the same reset holds the crossing's hclk side, so the counters are
+0 and no update can arrive in that cycle or the next. The unit bench
+checks it. On release 1.7's RTL the patched runs stop at the ID check, and
+with the error limit raised ``counts_clear`` fails 50 checks, among them
+every read behind a clear. The unit bench fails 8,050 checks there.
 
 Not checked by the bench
 ------------------------

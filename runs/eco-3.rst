@@ -472,6 +472,14 @@ Open and unchecked
   the learnt update cadence, as in ECO 2. TILES near its wrap is checked
   in the unit bench only, since 65,536 tiles are out of reach at the
   ports.
+- A clear lost in the first cycle after hresetn passes the top bench,
+  since the counters are 0 there and no update can arrive; the unit bench
+  fails on it (verification notes, section ECO 3). With both error
+  counters saturated, the counts after the clear at the top are checked
+  to within one update's step.
+- The floorplan check counts a net between two listed spares as
+  functional, so two listed spares that drive only each other would pass
+  it; the equivalence proof would not.
 - The detour table holds the AOI21 to the AO22x1's drive model, and does
   not count the inverter ahead of it.
 - DRC is sampled, as for every layout.
