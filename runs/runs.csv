@@ -192,3 +192,6 @@ eco3-signoff-1,tca_top,eco sign-off (--record; drc and lvs found no GDS),105.7,0
 eco3-drc-lvs-1,tca_top,eco sign-off drc and lvs (--only),,,,,0,76237.4,,14987,eco-3.rst
 eco3-bench-2,tca_top,eco sign-off bench coverage mutants gatesim on the final patches (--only --record),,,,,,,,,eco-3.rst
 eco3-report-func-1,all,rebuild from synthesis with the fixed placement report; DEFs the same,,,,,,,,,eco-3.rst
+release-1.9-1,all,sign-off (fresh clone under /var/cache; lock not compared; 33 passed),105.7,0,8.1,,0,76237.4,,14987,release-1.9.rst
+release-1.9-2,all,sign-off (fresh clone beside the checkout; 33 passed),105.7,0,8.1,,0,76237.4,,14987,release-1.9.rst
+ci-1.9,all,ci (fresh clone of 30cccaf; 15 passed),,,,,,,,,release-1.9.rst
