@@ -330,7 +330,8 @@ check-power:
 # Steps that read the placed head run only when its placement passed, since
 # the build folder may still hold an older one.
 CI_THREADS ?= 8
-CI_STEPS := ci-model ci-bench-head ci-bench-top ci-unit-regs ci-bench-eco ci-unit-eco check-x check-latency place-head
+UNIT_BENCHES := unit-head unit-lanes unit-softmax unit-top unit-broken
+CI_STEPS := ci-model ci-bench-head ci-bench-top ci-unit-regs ci-bench-eco ci-unit-eco $(UNIT_BENCHES) check-x check-latency place-head
 CI_PLACED_STEPS := check-flow-gate check-equivalence-head ci-early-head ci-early-top check-floorplan-head check-floorplan-selftest
 
 .PHONY: ci ci-model ci-bench-head ci-bench-top ci-unit-regs ci-bench-eco ci-unit-eco ci-early-head ci-early-top
@@ -354,6 +355,26 @@ ci-bench-eco: build/eco/stamps/src.done
 
 ci-unit-eco: build/eco/stamps/src.done
 	build/eco/src/tests/unit/regs/run.sh
+
+# The unit benches of the head, its lanes, the softmax and the top, with
+# their internal checks, on the delivered RTL (ECO 3 applied). Each internal
+# check must also stop its bench on a copy that breaks its rule.
+.PHONY: $(UNIT_BENCHES)
+
+unit-head: build/eco/stamps/src.done
+	build/eco/src/tests/unit/head/run.sh
+
+unit-lanes: build/eco/stamps/src.done
+	build/eco/src/tests/unit/head/lanes.sh
+
+unit-softmax: build/eco/stamps/src.done
+	build/eco/src/tests/unit/softmax/run.sh
+
+unit-top: build/eco/stamps/src.done
+	build/eco/src/tests/unit/top/run.sh
+
+unit-broken: build/eco/stamps/src.done
+	build/eco/src/tests/unit/broken/run.sh
 
 ci-early-head: build/tca_head/stamps/place.done
 	signoff run signoff/tca_head.toml -j $(CI_THREADS) --early build/tca_head/results/3_place.def --out build/ci/tca_head-early
@@ -555,7 +576,7 @@ check-masks-eco-selftest: build/eco/stamps/gds.done build/tca_top/stamps/gds.don
 # one line.
 SIGNOFF_BUILD := gds-head views-head gds-top views-top spare-images eco-gds eco-views eco-images
 SIGNOFF_RUNS := signoff-head signoff-top signoff-eco
-SIGNOFF_CHECKS := check-scan check-x check-vt check-latency check-floorplan-final check-flat check-power eco-detour eco-slack \
+SIGNOFF_CHECKS := $(UNIT_BENCHES) check-scan check-x check-vt check-latency check-floorplan-final check-flat check-power eco-detour eco-slack \
   check-equivalence-eco check-layers-eco check-masks-eco check-scan-eco check-x-eco check-vt-eco check-floorplan-final-eco \
   check-flat-eco check-power-eco check-floorplan-eco-selftest check-layers-eco-selftest check-masks-eco-selftest
 SIGNOFF_HANDOFF := handoff

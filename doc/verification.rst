@@ -21,6 +21,108 @@ channel gives a zero row or column of logits, and the generator is
 deterministic and matches the committed cases. A deliberately wrong rounding
 and the column-only override were each seen to fail these tests.
 
+Unit benches
+------------
+
+The unit benches drive one unit or level cycle by cycle and compare it
+with the model or a reference of their own. They also hold the internal
+checks, the rules inside the units on which the fixed access priority of
+the Gram store, the single-port banks and the sequencer's tile accounting
+rely. The checks reach into the units by hierarchical name, so the RTL and
+its netlists carry none of them. CI and ``make signoff`` run every bench on
+the delivered RTL, which is release 1.7's with ECO 3 applied in
+``build/eco/src``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 36 26
+
+   * - Bench
+     - Make target
+     - What it checks
+     - Internal checks
+   * - ``tests/unit/head``, 16 lanes
+     - ``unit-head``
+     - four heads in lockstep over three tiles: busy length, every Gram
+       and norm element with its time and column, every result word, the
+       pass-2 latency of 23 cycles to the partition's result register,
+       a start while busy, writes beside each pass and a core reset in
+       pass 1
+     - no bank read and written in one cycle; no copy into the holding
+       register during a send
+   * - ``tests/unit/head``, lanes alone
+     - ``unit-lanes``
+     - 131,072 products of both passes' operand ranges
+     - none
+   * - ``tests/unit/softmax``
+     - ``unit-softmax``
+     - eleven tiles of Gram rows from the model (``make_vectors.py``),
+       every stored logit and norm scale, row sum, reciprocal and weight,
+       the row latency, ``tile_done`` and a reset in flight
+     - one access a cycle to each Gram store; no norm store read and
+       written in one cycle; rows reach phase B at least 16 cycles apart
+   * - ``tests/unit/top``
+     - ``unit-top``
+     - three tiles through the engine, the registers, STATUS while busy,
+       TILES, an order error with its counts and own-address clears; ID
+       is expected at version 4
+     - ``tile_done`` only while the softmax holds a tile; a last output
+       beat only while an output is pending
+   * - ``tests/unit/regs``
+     - ``ci-unit-regs``, ``ci-unit-eco``
+     - the register file alone, on release 1.7's RTL and with ECO 3
+       (sections ECO 1 and ECO 3)
+     - none
+
+The top's own assertions (one Gram sender at a time, the heads agreeing
+on busy and on result words) are in ``tca_top`` and run in every bench
+and testbench run. They are disabled while the raw reset port or its
+registered copy is low, since gate-level runs start from random state.
+The top bench stops at its ID check on release 1.7's RTL, which reads
+version 2.
+
+``make unit-broken`` applies each patch in ``tests/unit/broken`` to a
+copy of the delivered tree and requires that the bench named for it stops
+with the message of the check whose rule the patch breaks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken copy
+     - Bench
+     - Check that stops it
+   * - Q and K read in pass 2 as well (``head_qk_read_in_pass2``)
+     - head
+     - bank read and write in one cycle
+   * - send window never closes (``head_send_window_open``)
+     - head
+     - holding register copied during a send
+   * - phase B starts on column 14 (``softmax_phase_b_early``)
+     - softmax
+     - Gram store: two accesses in one cycle
+   * - phase B column counter enabled one stage late
+       (``softmax_phase_b_stretched``)
+     - softmax
+     - phase B restarted within a row
+   * - Q norm read without the Gram kind (``softmax_q_read_any_kind``)
+     - softmax
+     - Q norm store: write and read in one cycle
+   * - K norm read without the Gram kind (``softmax_k_read_any_kind``)
+     - softmax
+     - K norm store: write and read in one cycle
+   * - ``tile_done`` on row 15 of every head (``top_tile_done_every_head``)
+     - top
+     - ``tile_done`` without a tile in the softmax
+   * - tlast every 128 beats (``top_tlast_every_128``)
+     - top
+     - last beat without a pending output
+
+A phase B start decoded on both columns 14 and 15 would also restart a
+row, but it trips the Gram store check in the same cycle, and the bench
+stops there first. The runner was tried once on a copy that changes only
+a comment, where the bench passes, and once with a misspelt message, and
+it failed on both.
+
 Testbench
 ---------
 

@@ -17,6 +17,6 @@ verilator --binary --timing --assert -j 4 \
   }
 
 status=0
-"$out/obj/tb_top" +verilator+seed+${SEED:-1} > "$out/run.log" 2>&1 || status=$?
+"$out/obj/tb_top" +verilator+seed+${SEED:-1} "$@" > "$out/run.log" 2>&1 || status=$?
 cat "$out/run.log"
 exit $status

@@ -197,7 +197,7 @@ module tb_top;
     core_rst_n = 1'b1;
 
     // reset values and read back
-    ahb_check("ID", 12'h000, {16'h7CA0, 8'h01, 8'(tca_pkg::LANES)});
+    ahb_check("ID", 12'h000, {16'h7CA0, 8'h04, 8'(tca_pkg::LANES)});
     ahb_check("CTRL reset", 12'h004, 32'h0);
     ahb_check("TEMP2 reset", 12'h018, 32'h3F80);
     ahb_check("STATUS idle", 12'h00C, 32'h0);
