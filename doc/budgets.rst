@@ -240,7 +240,7 @@ top's sign-off configuration. Every crossing goes through sync_2ff.
      - Modes
    * - core_rst_n into u_core_reset_sync (core_clk) and u_core_reset_hclk (hclk)
      - reset
-     - func, and an entry of its own for shift
+     - func
    * - hresetn into u_hreset_core (core_clk)
      - synchroniser, limited to that first stage
      - all

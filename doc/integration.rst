@@ -228,9 +228,11 @@ Streams
   V: 768 beats, one pixel a beat. ``s_axis_tuser[1:0]`` is the kind
   (0 Q, 1 K, 2 V), and tuser = 3 marks the Q beat of pixel 0, which starts
   a tile. ``s_axis_tlast`` marks pixel 255 of each kind.
-- tready falls while the bank for the next beat is busy, and the source
-  must honour it. It may otherwise send at full rate, and the next tile's
-  Q and K load during pass 2 of the current one.
+- tready falls while the bank for the next beat is busy, and while a
+  start mark is due and CTRL.ENABLE is 0 (specification, section Input
+  stream). The source must honour it. It may otherwise send at full
+  rate, and the next tile's Q and K load during pass 2 of the current
+  one.
 - A beat whose kind or tlast breaks the order is consumed, dropped and
   counted. After a core reset or an order error the receiver drops beats
   until the next start mark, so the source must restart at a tile
@@ -254,20 +256,23 @@ Resets
      - Minimum length
    * - core_rst_n alone (asynchronous, active low)
      - the datapath and the tile in flight; s_axis_tready and m_axis_tvalid
-       are low from the fourth core_clk edge after assertion until release.
-       The register file keeps its contents
+       are low from the fourth rising core_clk edge after assertion until
+       release. The register file keeps its contents
      - 20 ns
    * - hresetn alone (released synchronously to hclk)
-     - the register file and the AHB slave; a running core finishes its tile
-       with the configuration it holds, and a transfer in the first hclk
-       cycle after release is accepted
+     - the register file and the AHB slave; a tile whose pass 1 has started
+       finishes with the configuration it holds, and any later pass 1 takes
+       the reset values; events in the core while hresetn is asserted are
+       not counted; a transfer in the first hclk cycle after release is
+       accepted
      - 4 hclk cycles (8 ns)
    * - both
      - everything
      - 20 ns
 
-Either reset alone neither creates nor loses an event between the clock
-domains.
+Either reset alone clears both ends of the handshake between the clock
+domains, so no count is added for an event that did not happen. Counts of
+events that had not crossed when the reset came are lost.
 
 Scan
 ----

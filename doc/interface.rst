@@ -315,13 +315,67 @@ All ports are on core_clk and registered inside the partition.
      - north
      - weight W[i][j]
 
+The head runs a pass from a start command, with NG = 16 / LANES lane
+groups. Edge 0 is the core_clk edge that samples ctl_start high, and an
+output "at edge n" is set by the n-th rising edge after it.
+
+- The head registers core_rst_n again, so its inputs are taken from the
+  second cycle in which core_rst_n is high. A write or start in the first
+  is lost. A write sampled at the first edge that sees core_rst_n low is
+  still written. The banks and attention stores keep their contents
+  through a reset.
+- A start is taken when ctl_busy is low in the cycle after edge 0, so a
+  start sampled at the edge at which ctl_busy falls is taken. ctl_busy
+  rises at edge 1 and falls at edge 4,608 NG + 7 in pass 1 and
+  4,096 NG + 4 in pass 2.
+- Head h sends the burst of sweep s (0 Q norms, 1 K norms, 2 + i Gram
+  row i) from edge 256 NG (s + 1) + 8 + 16h, one element a cycle in
+  column order. The bursts of Gram row 15 end up to 64 cycles after
+  ctl_busy falls.
+- In pass 2, the result word of pixel p is at edge 16 NG (p + 1) + 8.
+- A write sampled at or before edge 0 is seen by the pass. A feat write
+  to a bank in a cycle in which the running pass reads it, or an
+  attention write to the slot that pass 2 reads, is not allowed. These
+  are Q and K writes sampled at edges 1 to 4,608 NG of pass 1, a V write
+  sampled at edge 16 NG p + 1 of pass 2 (the read of pixel p), and
+  writes to pass 2's attention slot sampled at edges 1 to 4,096 NG.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event, from edge 0
+     - LANES = 16 (NG = 1)
+     - LANES = 8 (NG = 2)
+   * - ctl_busy falls, pass 1
+     - edge 4,615
+     - edge 9,223
+   * - ctl_busy falls, pass 2
+     - edge 4,100
+     - edge 8,196
+   * - first Gram element of head h, sweep s
+     - edge 256 (s + 1) + 8 + 16h, from 264
+     - edge 512 (s + 1) + 8 + 16h, from 520
+   * - result word of pixel p
+     - edge 16p + 24, from 24
+     - edge 32p + 40, from 40
+   * - no Q or K write sampled, pass 1
+     - edges 1 to 4,608
+     - edges 1 to 9,216
+   * - no V write sampled, pass 2
+     - edge 16p + 1 for each pixel p
+     - edge 32p + 1 for each pixel p
+   * - no write to the attention slot sampled, pass 2
+     - edges 1 to 4,096
+     - edges 1 to 8,192
+
 Register map
 ------------
 
 AHB-Lite, 32-bit, zero wait states. Only word transfers are supported: a
 transfer with another size gets a two-cycle ERROR response and changes
-nothing. Unmapped addresses read 0 and ignore writes, with OKAY. Writes to
-read-only registers are ignored. Bits not named in the table read 0.
+nothing, at any address, mapped or not. Unmapped addresses read 0 and
+ignore writes, with OKAY. Writes to read-only registers are ignored. Bits
+not named in the table read 0.
 
 .. list-table::
    :header-rows: 1
@@ -377,6 +431,14 @@ read-only registers are ignored. Bits not named in the table read 0.
      - 0
      - a write of any value clears TILES, ORDER_ERRORS and DROPPED;
        reads 0 (from release 1.9)
+
+STATUS is seen through the crossing. BUSY is 1 from the start mark that
+begins a tile to the tile's last output beat, and while an abandoned
+tile's pass 1 and softmax finish. A start mark that waits at the port or
+in the receiver does not set it. BUSY follows the core within 19 core
+cycles, and a change shorter than one round trip of the handshake (7 to 9
+core cycles) may not show. CORE_RESET follows core_rst_n, on assertion
+and on release, within 4 hclk cycles.
 
 The version field is 4 from release 1.9, 2 in releases 1.6 and 1.7, and
 1 up to release 1.5. Version 2 tells software how ORDER_ERRORS and DROPPED

@@ -149,10 +149,10 @@ Sweeps follow each other without a gap: the address counter runs on and
 each lane loads its accumulator at the first pixel of a sweep instead of
 adding. When a sweep ends each head copies its 16 accumulators into a
 holding register and sends them north, one element per cycle, in cycles
-16h to 16h+15 after the copy (h from the ``head_id`` port). The top's
-norm stores and the softmax therefore receive exactly one element per
-cycle. The Q norms go first, then the K norms, then the Gram rows, so that
-each row can be scaled as soon as it arrives.
+16h to 16h+15 after the copy (h from the ``head_id`` port), in column
+order j = 0 to 15. The top's norm stores and the softmax therefore receive
+exactly one element per cycle. The Q norms go first, then the K norms,
+then the Gram rows, so that each row can be scaled as soon as it arrives.
 
 Banks
   Q, K and V banks are single-port 256x128 SRAMs, one pixel a word. Q and
@@ -199,25 +199,34 @@ head h, channel c of a head in bits 8c+7:8c.
 
 The receiver expects the next beat of the order. A beat that breaks the
 order (wrong kind, a start mark in the wrong place, a tlast on another
-pixel or a missing tlast on pixel 255) is an order error. The partial
-tile is abandoned and the receiver then consumes and drops every beat
-until the next start mark. After a core reset it also drops beats until a
-start mark. Dropping begins within 16 core cycles of an order error, and
-within 40 core cycles of the release of a core reset, since the receiver
-first needs a configuration snapshot with ENABLE set. Every dropped beat is counted in DROPPED and every error in
-ORDER_ERRORS. A tile whose V breaks the order while its pass 1 is running
+pixel or a missing tlast on pixel 255) is an order error. The partial tile
+is abandoned and the receiver then consumes and drops every beat until the
+next start mark. After a core reset it also drops beats until a start
+mark. Dropping begins within 16 core cycles of an order error, and within
+40 core cycles of the release of a core reset, since the receiver first
+needs a configuration snapshot with ENABLE set. Every dropped beat is
+counted in DROPPED and every error in ORDER_ERRORS. A start mark with
+tlast set is an order error, also while dropping, and dropping goes on
+behind it. A tile whose V breaks the order before its pass 1 has started
+gets no pass 1 (for example a V pixel 0 with the wrong kind right behind K
+pixel 255). A tile whose V breaks the order while its pass 1 is running
 completes pass 1 but gets no pass 2 and sends nothing east.
 
-``s_axis_tready`` is low while the bank for the next expected beat is
-still in use by the tile ahead, while CTRL.ENABLE (in the core's latest
-configuration snapshot) is 0 at a tile boundary, and during core reset.
-While dropping, tready follows ENABLE and whether the Q and K banks are
-free, so that the next start mark is held at the port until the tile can
-begin rather than consumed and lost. Beats of the next tile's Q and K are
-taken during the previous tile's softmax tail and pass 2, and V once that
-pass 2 has read its last V. A beat that breaks the order counts once in
-ORDER_ERRORS and once in DROPPED, and a start mark in the wrong place is
-dropped, not taken as a tile start.
+``s_axis_tready`` is low during core reset, while the bank for the next
+expected beat is still in use by the tile ahead, and while the receiver
+waits for a start mark (at a tile boundary or while dropping) and either
+CTRL.ENABLE, in the core's latest configuration snapshot, is 0 or the Q
+and K banks are not free. The one exception is the beat right behind a
+beat that breaks the order. tready is registered, so that beat is still
+taken. A start mark taken there waits in the receiver until ENABLE and the
+Q and K banks allow its tile to begin, and any other beat there is
+dropped. After it, while dropping, tready follows ENABLE and whether the Q
+and K banks are free, so that a later start mark is held at the port until
+its tile can begin rather than consumed and lost. Beats of the next tile's
+Q and K are taken during the previous tile's softmax tail and pass 2, and
+V once that pass 2 has read its last V. A beat that breaks the order
+counts once in ORDER_ERRORS and once in DROPPED, and a start mark in the
+wrong place is dropped, not taken as a tile start.
 
 Output stream
 -------------
@@ -265,8 +274,18 @@ hclk's acknowledge returns a snapshot of the configuration (ENABLE,
 OVERRIDE, PATTERN, TEMP0 to TEMP3) into a core-side holding register.
 Every bundle is held stable from its toggle until the other side's answer.
 The core copies the latest snapshot into its active configuration when a
-tile's pass 1 starts, so one tile always uses one configuration. Counts
-reach the registers within about 20 core cycles of their events.
+tile's pass 1 starts, so one tile always uses one configuration.
+
+An event reaches its counter at most 19 core cycles after the edge that
+takes the input beat causing it, and 17 after the edge at which the sink
+samples a tile's last output beat. A read whose address phase ends at
+that hclk edge returns it, so the count reaches the master at most 22
+core cycles after the beat. In the worst case the event just misses one
+capture of the handshake and waits a whole round trip before it is sent.
+That takes one core cycle into the receiver's event register, at most 3
+hclk cycles to the answer, 2 until the core's next request is sampled in
+hclk (its 3 core cycles fit in them) and 3 more to the counter, 19 core
+cycles in all.
 
 Each answer of the handshake adds the events counted since the last one,
 0 to 255 of each kind, to TILES, ORDER_ERRORS and DROPPED in one hclk
@@ -305,7 +324,8 @@ in the first hclk cycle after its release is accepted. Every flip-flop is
 reset synchronously, because no ASAP7 scan flip-flop has an asynchronous
 reset. Each reset is also synchronised into the other domain, and either
 reset clears both ends of the handshake, so a reset of one domain alone
-neither creates nor loses an event.
+never adds a count for an event that did not happen. Counts of events
+that had not crossed when a reset came are lost.
 
 .. list-table::
    :header-rows: 1
@@ -315,15 +335,17 @@ neither creates nor loses an event.
      - Minimum length
    * - core_rst_n alone
      - Clears the datapath and drops the tile in flight. s_axis_tready and
-       m_axis_tvalid are low from the fourth core_clk edge after assertion
-       until release. The register file keeps its
-       contents, and counts of events that had not crossed are lost. After
-       release the receiver drops beats until a start mark.
+       m_axis_tvalid are low from the fourth rising core_clk edge after
+       assertion until release. The register file keeps its contents.
+       After release the receiver drops beats until a start mark.
      - 20 ns (18 core and 10 hclk cycles)
    * - hresetn alone
-     - Restores the register file to its reset values. A running core
-       finishes its tile with the configuration it holds. The next tile
-       takes the reset values, so with ENABLE = 0 no new tile is accepted.
+     - Restores the register file to its reset values. A tile whose pass 1
+       has started finishes with the configuration it holds. A tile whose
+       pass 1 starts after hresetn takes the reset values, also one whose
+       Q and K were loading when hresetn came, and with ENABLE = 0 no new
+       tile begins. Events in the core while hresetn is asserted are not
+       counted.
      - 4 hclk cycles (8 ns)
    * - both
      - Everything to reset values.

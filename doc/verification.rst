@@ -277,10 +277,10 @@ of the bench and got new tests:
   register of head 2's slice (``s_axis_tdata[383:256]``) then loads from the
   port in every cycle, also while the receiver holds a start mark inside.
   The receiver holds a mark inside only when it was taken in the cycle in
-  which the order error of the beat before it was found, and only while the
-  Q and K banks are still in use. In every earlier run a start mark after an
-  order error came behind dropped beats and was held at the port, where
-  reloading it changes nothing. The held-mark part of ``test=order`` sets
+  which the order error of the beat before it was found, and only while
+  ENABLE is 0 or the Q and K banks are still in use. In every earlier run
+  a start mark after an order error came behind dropped beats and was held
+  at the port, where reloading it changes nothing. The held-mark part of ``test=order`` sets
   up that case. With the mutant built into a copy of the RTL the run fails
   at the first output beat of the new tile (``typical tile 1 pixel 0: 1 of
   64 channels differ, channel 34 is 02, expected 01``), and every other run
