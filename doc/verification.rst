@@ -468,3 +468,8 @@ Not checked by the bench
   (23 cycles to the partition's result register); the bench checks only the
   output spacing.
 - STATUS.CORE_RESET is read 16 to 18 ns into a 20 ns reset.
+- The internal checks of the units. They run in the unit benches alone,
+  which cover three tiles at the top, eleven softmax tiles with one reset
+  in flight and three head tiles with one reset in pass 1. The testbench's
+  runs with resets in other phases, stalls, held start marks and the power
+  virus do not carry them, and neither do the gate-level runs.
