@@ -29,9 +29,10 @@ with the model or a reference of their own. They also hold the internal
 checks, the rules inside the units on which the fixed access priority of
 the Gram store, the single-port banks and the sequencer's tile accounting
 rely. The checks reach into the units by hierarchical name, so the RTL and
-its netlists carry none of them. CI and ``make signoff`` run every bench on
-the delivered RTL, which is release 1.7's with ECO 3 applied in
-``build/eco/src``.
+its netlists carry none of them. CI and ``make signoff`` run the head,
+lanes, softmax and top benches on the delivered RTL, which is release
+1.7's with ECO 3 applied in ``build/eco/src``, and CI runs the register
+file's bench on both.
 
 .. list-table::
    :header-rows: 1

@@ -195,3 +195,7 @@ eco3-report-func-1,all,rebuild from synthesis with the fixed placement report; D
 release-1.9-1,all,sign-off (fresh clone under /var/cache; lock not compared; 33 passed),105.7,0,8.1,,0,76237.4,,14987,release-1.9.rst
 release-1.9-2,all,sign-off (fresh clone beside the checkout; 33 passed),105.7,0,8.1,,0,76237.4,,14987,release-1.9.rst
 ci-1.9,all,ci (fresh clone of 30cccaf; 15 passed),,,,,,,,,release-1.9.rst
+unit-checks-1,all,unit benches of the head (16 lanes) and its lanes and of the softmax and top on the delivered RTL; all pass,,,,,,,,,unit-checks.rst
+unit-broken-1,all,eight broken copies; each stops its unit bench on the expected internal check,,,,,,,,,unit-checks.rst
+signoff-unit-1,all,sign-off (fresh clone of d4ce3bc beside the checkout; 38 passed),105.7,0,8.1,,0,76237.4,,14987,unit-checks.rst
+ci-unit-1,all,ci (fresh clone of d14bd0a; 20 passed; 22 min 29 s),,,,,,,,,unit-checks.rst
