@@ -53,7 +53,10 @@ Runs
   HOME, 20 passed and 0 failed in 22 min 29 s. The five unit steps took
   128 s of it (unit-head 45 s, unit-lanes 12 s, unit-softmax 8 s, unit-top
   10 s, unit-broken 53 s), and the three bench steps with mutants and
-  coverage 914 s. That is over the 20 minutes that CI aims at.
+  coverage 914 s. That is over the 20 minutes that CI aims at. The other
+  fifteen steps took 1,221 s against 979 s at the last landing, and
+  signoff-unit-1 took 112 min against release-1.9-2's 97 min for the same
+  layouts, so the machine ran about a fifth slower than then.
 
 .. list-table::
    :header-rows: 1
